@@ -1,0 +1,462 @@
+..
+   -----------------------------------------------------------------------------
+   specification.rst    Konini-BPD block specification
+   -----------------------------------------------------------------------------
+
+==========================================
+Konini-BPD belief-propagation weight engine
+==========================================
+
+1 Design
+========
+
+Konini-BPD computes soft weights for the matcher of a quantum error-correction
+controller. It runs offset min-sum belief propagation on a flooding schedule
+over the detector error model of a distance-5 surface-code patch and sends one
+posterior weight per fault hyperedge to the matcher at the end of every window
+step. The block is hardened in ASAP7 as one flat macro that runs at 1.0 GHz at
+the slow corner (SS, 0.63 V, 100 C). The controller places eight copies, one
+per logical patch, on a shared configuration ring.
+
+The top module and the sign-off level are both named ``konini_bpd``. The
+sizing parameter ``LANES`` selects the number of hyperedge lanes. It is 4 in
+the implemented block and may be set to 5, which holds 1,280 hyperedges.
+Every figure below is for ``LANES = 4`` unless stated otherwise.
+
+The port list, the registers and the ring packets are defined in the interface
+specification (``doc/interface.rst``). This document covers the algorithm,
+the micro-architecture, clocking and the physical plan.
+
+2 Algorithm
+===========
+
+2.1 Window and detectors
+------------------------
+
+A window holds ten syndrome rounds of 24 detectors. Detector ``s`` of window
+round ``r`` has index ``24r + s`` (0 to 239). Window round 0 is the oldest
+round of the window. Within a round the stabilizers are numbered row by row as
+they lie on the rotated lattice, with X and Z types interleaved. The
+conflict-free record order of the workload depends on that order.
+
+Indices 240 to 255 exist in the check-state register file. Their syndrome bit
+is always 0, and filler records may point at them.
+
+Window ``k`` holds rounds ``5k`` to ``5k + 9``, counted from the first round
+accepted after the engine is enabled. Window 0 is complete when the tenth round
+is accepted, and each later window is complete five rounds after the one
+before. A step processes one complete window. It runs ``ITERATIONS``
+iterations (1 to 16, 16 after reset) and emits the posteriors of its last
+iteration.
+
+2.2 Number formats
+------------------
+
+All quantities use a 0.5-nat LSB and saturate. The formats are listed below.
+
+========================  ===============================  ===================
+Quantity                  Format                           Range
+========================  ===============================  ===================
+prior                     6-bit unsigned                   0 to 63
+message (both directions) 6-bit sign-magnitude             -31 to 31
+posterior                 10-bit two's complement          -120 to 183 reached
+check state               syndrome, parity, min1, min2     1 + 1 + 5 + 5 bits
+========================  ===============================  ===================
+
+In a message, bit 5 is the sign and bits 4 to 0 the magnitude. Zero is always
+encoded as positive (bit 5 clear). The offset of the min-sum rule is one LSB.
+
+2.3 Per-edge update
+-------------------
+
+Each detector holds its syndrome bit and two check states, the current one and
+the next one. Each check state is a sign parity and the two smallest message
+magnitudes, ``min1 <= min2``. In each iteration every hyperedge ``v`` with
+prior ``P``, detectors ``c[j]`` and stored messages ``m[j]`` (``j`` from 0 to
+the degree ``k`` minus 1, ``k`` from 1 to 4) is processed as follows.
+
+1. ``M = min2(c[j])`` when ``|m[j]| = min1(c[j])``, else ``M = min1(c[j])``
+   (current state).
+2. The check-to-variable magnitude is ``q[j] = max(0, M - 1)``.
+3. Its sign is ``syndrome(c[j]) xor parity(c[j]) xor sign(m[j])``. A zero
+   magnitude is positive.
+4. The posterior is ``L = P + q[0] + ... + q[k-1]`` with the signs applied.
+   With ``P <= 63`` and ``|q[j]| <= 30`` it lies within -120 to 183, so the
+   10-bit saturation never acts and no clamp is built. The reference model
+   asserts the range.
+5. The new message is ``n[j] = sat6(L - q[j])``, saturated to -31 to 31.
+6. ``n[j]`` is written back into the record, and merged into the next state
+   of ``c[j]``.
+
+A merge of a message with magnitude ``a`` and sign ``b`` into a check state
+sets ``parity = parity xor b``. If ``a < min1``, then ``min2 = min1`` and
+``min1 = a``. Otherwise, if ``a < min2``, then ``min2 = a``. A merge of a
+magnitude equal to ``min1`` therefore leaves ``min1 = min2``.
+
+Slots at or beyond the degree (``j >= k``) request no detector, add nothing
+to the posterior, merge nothing and write a zero message.
+
+2.4 Swap, initial messages and the priming pass
+-----------------------------------------------
+
+A swap copies the next state of every detector into its current state and
+clears the next state to parity 0 and ``min1 = min2 = 31``. The swap that
+starts a step also loads the syndrome bits of the step's window.
+
+The initial message of an edge is ``+min(P, 31)``. The last iteration of a
+step writes back and merges the initial messages instead of the new ones, so
+that the next step starts from the right state without an extra pass. It ends
+without a swap. The swap that starts the next step waits until that step's
+window is complete.
+
+Each time the engine is enabled it first clears the next state of every
+detector (parity 0, ``min1 = min2 = 31``), and then runs a priming pass. The
+priming pass reads every record, writes back its initial messages and merges
+them into the next state. It emits nothing. The clear makes a re-enabled
+engine independent of any state left by an earlier run or by a change of the
+priors while disabled.
+
+The sequence after an enable is therefore: clear, priming pass, then for each
+window ``k``: wait for the window, swap with syndrome load, ``ITERATIONS``
+iterations separated by swaps, and the output of the last iteration.
+
+2.5 Bit exactness
+-----------------
+
+The output beats depend only on the records, the register settings and the
+syndrome rounds. Stalls from bank conflicts, from the matcher's ``wt_ready``
+and from the ring change the timing only. The reference model
+(``model/bpd_model.py``) implements sections 2.1 to 2.4 and is bit-exact to the
+RTL.
+
+3 Records
+=========
+
+A record is one 64-bit word of the hyperedge store. Its fields are listed
+below.
+
+=========  ======================================================
+Bits       Field
+=========  ======================================================
+5:0        prior ``P``
+13:6       detector index of slot 0
+21:14      detector index of slot 1
+29:22      detector index of slot 2
+37:30      detector index of slot 3
+43:38      message of slot 0
+49:44      message of slot 1
+55:50      message of slot 2
+61:56      message of slot 3
+63:62      degree minus one
+=========  ======================================================
+
+A detector index selects bank ``index[3:0]`` and entry ``index[7:4]``. The
+write-back copies the prior, the four indices and the degree unchanged and
+replaces the four messages.
+
+``RECORDS`` (1 to 256, with ``RECORDS x LANES`` at most 1,024) is the number
+of addresses in use in every lane. Hyperedge ``LANES x a + l`` is the record
+at address ``a`` of lane ``l``. A filler record, used to complete a
+conflict-free schedule, has prior 0, degree 1 and one of the unused detectors
+240 to 255. The matcher ignores the weights of filler hyperedges.
+
+4 Units
+=======
+
+The design is split into the modules below, one per file in ``rtl/``. Vendor
+cells sit behind the four wrappers at the end of the table.
+
+==========================  ===================================================
+Module                      Function
+==========================  ===================================================
+``konini_bpd``              Top level, wiring, clock gates, reset synchronizers
+``bpd_sequencer``           Step and iteration counters, record address,
+                            clear and priming pass, iteration barrier,
+                            registered stall and swap fan-out
+``bpd_syndrome_intake``     West handshake, 240-bit window of the last ten
+                            rounds, pending copy of a completed window, round
+                            tag check
+``bpd_edge_store``          Per lane. Ping-pong pair of 256x64 SRAMs with a
+                            two-word read skid and the store load port
+``bpd_lane``                Per lane. Record decode, check-to-variable
+                            messages, posterior, new messages, write-back
+                            record
+``bpd_conflict_detector``   Pairwise bank compare of the 16 slots, per-bank
+                            counts
+``bpd_gather_crossbar``     Bank gather ports to slots
+``bpd_scatter_crossbar``    Slots to bank merge ports, one slot per bank per
+                            cycle in slot order
+``bpd_check_bank``          16 instances. State of 16 detectors, one gather
+                            port, one read-merge-write port, swap, clear and
+                            syndrome load
+``bpd_weight_output``       East handshake, skid buffer, beat packing, window
+                            tag
+``bpd_ring_node``           Ring clock domain. Framing, forwarding, hop-count
+                            decode, packet assembly and response
+``bpd_ring_bridge``         Four-phase request and acknowledge between
+                            ``ring_clk`` and ``clk``
+``bpd_config``              Control and status registers, store load port
+``bpd_sram_256x64``         Wrapper of ``fakeram_256x64``
+``bpd_clock_gate``          Wrapper of the ICG cell
+``bpd_sync``                Two-flop synchronizer of non-scan flops
+``bpd_reset_sync``          Reset synchronizer with registered assertion
+==========================  ===================================================
+
+5 Pipeline
+==========
+
+5.1 Stages
+----------
+
+In each cycle the lanes issue the records at one address, so ``4 x LANES``
+edge slots move together as a group. Slot ``4l + j`` is position ``j`` of
+lane ``l``. The stages are listed below. Registers of a stage carry its name
+as a prefix (``g2_``, ``c1_`` and so on).
+
+=====  ========================================================  ==========================
+Stage  Work                                                      Registered at
+=====  ========================================================  ==========================
+F1     Record address and read enable                            SRAM inputs
+F2     SRAM read (218 ps typical, plus 10% derate)               two-word read skid
+F3     Slot decode, pairwise bank compare, per-bank counts       bank request register
+G1     Bank gather port, 16:1 entry read                         bank gather register
+G2     Gather crossbar, ``min1`` compare, decremented select     slot register in the lane
+C1     Check-to-variable signs, posterior sum                    lane
+C2     New messages, write-back record, posterior to output      write SRAM inputs, output
+S1     Scatter crossbar, slot to bank                            bank merge register
+M1     Read-merge-write of the next state in one cycle           check state
+=====  ========================================================  ==========================
+
+5.2 Iteration timing
+--------------------
+
+The lanes read one macro of their pair and write the other during an
+iteration, and the two swap roles at every iteration. F1 of the next iteration
+starts in the cycle after the last C2 write of the current one, because the
+macro just written is the one read next. Counted in cycles without a stall, the
+first record of an iteration is in F1 at cycle 0 and the last at
+``RECORDS - 1``. The last write is at cycle ``RECORDS + 5``, the last merge at
+``RECORDS + 7`` and the next F1 at ``RECORDS + 6``. The swap falls in the
+cycle ``RECORDS + 8``, between the last merge and the first G1 of the next
+iteration at ``RECORDS + 9``. An iteration is therefore ``RECORDS + 6``
+cycles, 262 for a full window, against a limit of 264. No macro is read and
+written in the same cycle, and the RTL asserts it.
+
+The swap, and the clear before a priming pass, are decoded one cycle ahead and
+replicated per bank column. They take effect in cycle 2 of the pass that
+follows, counted like F1 above, which is before its first G1.
+
+5.3 Bank conflicts
+------------------
+
+F3 compares the bank numbers of all slot pairs and counts how many slots of
+the group hit each bank. The count travels with the group. A group whose
+largest count ``n`` exceeds 1 stays in G1 for ``n`` cycles. In each of them
+every bank serves the lowest-numbered slot that still waits for it, and the
+served slot's result is kept in its gather hold register at G2. The same
+happens again in S1, where every bank merges one slot per cycle in slot order.
+The whole pipeline holds for ``n - 1`` cycles at G1 and again at S1. Merges
+commute, so the serve order changes no result.
+
+5.4 Stalls
+----------
+
+Every stall is registered. A stall register output reaches every pipeline
+register, all SRAM enables and every check-state write port in the next cycle,
+through clock-gate enables and replicated stall registers (one per lane and one
+per bank column). The stall causes are a group that still has slots to serve
+in G1 or in S1, and backpressure from the weight output.
+
+One SRAM read is still in flight when a stall lands, and a disabled macro does
+not hold its output, so each lane keeps that word in the second entry of its
+two-word read skid.
+
+The weight output sets the backpressure stall from the occupancy of its skid
+buffer. The buffer has at least three entries, because beats keep arriving
+until the registered stall lands. The sequencer, its counters, the swap and the
+clear hold while the pipeline is stalled, so a stall shifts the timing and
+changes no result.
+
+5.5 Weight output
+-----------------
+
+During the last iteration of a step, C2 passes the posteriors of each address
+to the weight output. It packs them into dense beats of four posteriors in
+hyperedge order, so that beat ``b`` holds hyperedges ``4b`` to ``4b + 3`` and
+carries base index ``4b``. A step emits ``ceil(RECORDS x LANES / 4)`` beats.
+The last beat sets ``last`` and fills unused posterior fields with zero. At
+``LANES = 4`` every address gives exactly one beat.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The two clocks are listed below. They are asynchronous in every mode.
+
+==========  ===========  ===========  ==========================================
+Clock       func         shift        Function
+==========  ===========  ===========  ==========================================
+``clk``     1.0 ns       10 ns        Core pipeline, intake, output, bridge core half
+``ring_clk``10 ns        10 ns        Ring node and bridge ring half
+==========  ===========  ===========  ==========================================
+
+Clock gating uses ``ICGx*_ASAP7_75t_*`` cells behind ``bpd_clock_gate``, with
+the test enable on ``scan_en``. Gate enables are forced on while the domain's
+reset is asserted, so that synchronous resets reach gated registers.
+
+6.2 Resets
+----------
+
+Each reset port drives its own ``bpd_reset_sync``. Its first two flops have an
+asynchronous set or clear and release the reset on a clock edge. Two plain
+flops follow, so that assertion also reaches the logic on a clock edge. Only
+that registered signal drives synchronous resets, clock-gate enables during
+reset and the port gates. In test mode the synchronizer is bypassed by the
+reset pin. No ASAP7 scan flop has an asynchronous clear, so every other flop is
+reset synchronously.
+
+The core reset takes effect two to three ``clk`` cycles after ``rst_n`` falls
+and is released four to five cycles after ``rst_n`` rises. The ring reset
+behaves alike in ``ring_clk`` cycles. What each reset clears, its minimum
+length and the port behaviour are given in the interface specification.
+
+6.3 Modes
+---------
+
+The two sign-off modes are listed below.
+
+=========  ========  ==========  =========  =============  ======================
+Mode       ``clk``   ``ring_clk````scan_en````test_mode``  SDC
+=========  ========  ==========  =========  =============  ======================
+func       1.0 ns    10 ns       0          0              constraints/func.sdc
+shift      10 ns     10 ns       1          1              constraints/shift.sdc
+=========  ========  ==========  =========  =============  ======================
+
+Every flop except the reset and crossing synchronizers is a scan flop
+(``SDFH*``, whose only output is ``QN``, so chains invert). Chains 0 to 15 are
+on ``clk`` and chain 16 on ``ring_clk``, stitched by location within each
+clock domain. No chain ends on a synchronizer's first stage. The scan ports
+exist in the RTL with ``scan_out`` tied low until insertion.
+
+6.4 Clock-domain crossings
+--------------------------
+
+Only the bridge crosses between ``clk`` and ``ring_clk``. The request, the
+acknowledge and each domain's reset state cross through ``bpd_sync``. The
+transfer words cross as held data, qualified by the synchronized request or
+acknowledge, and are stable from before the request rises until after the
+acknowledge falls.
+
+7 Memories
+==========
+
+Each lane has two ``fakeram_256x64`` macros (16.72 x 42.0 um, 702.24 um2 in
+the LEF, pins on the left edge on M4, obstruction M1 to M4). One is read and
+one written in each iteration. Their Liberty is typical only (218 ps clock to
+output, 50 ps setup and hold), so they get a 10% derate, and every figure that
+rests on them is an estimate. The macros' clock pins are tapped early from the
+register tree to cover the 50 ps hold instead of buffering every input.
+
+The store load port writes a record into both macros of a lane at the same
+address, so that the priming pass may start from either.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a rectangle with width to height 1.4:1 at 48% starting
+utilization. Macro area is taken from the LEF (8 x 702.24 = 5,618 um2). The
+first estimate in the plan was 7,500 um2 of standard cells and a core of
+27,300 um2 (196 x 140 um). The flow computes the outline from the synthesized
+netlist, and the figures of the first synthesis are recorded in section 10.
+
+8.2 Placement of units
+----------------------
+
+Each lane's macro pair sits in one corner (lane 0 north-west, lane 1
+north-east, lane 2 south-west, lane 3 south-east), flush with both die edges.
+Within a pair the two macros face each other across a 12 um channel, which
+holds the SRAM input registers and hold buffers. Each lane's datapath lies
+between its pair and the centre. The 16 check banks form a 4 x 4 array in the
+centre, with the crossbars between them and the lanes. The syndrome intake sits
+at the west edge between lanes 0 and 2, the weight output at the east edge
+between lanes 1 and 3, and the ring node, bridge and configuration at the south
+edge between lanes 2 and 3.
+
+8.3 Pins and layers
+-------------------
+
+Pins follow the data flow. The pin plan is listed below.
+
+==================================================  ========  ===========
+Ports                                               Edge      Layer
+==================================================  ========  ===========
+``syn_*``                                           west      M4 or M6
+``wt_*``                                            east      M4 or M6
+``clk``, ``rst_n``, ``ring_*``, ``scan_*``,         south     M5
+``test_mode``
+==================================================  ========  ===========
+
+Signals route on M1 to M7. A third of the M7 tracks is reserved for the
+controller's readout buses as two full-height channels over the macro-pair
+columns, each a sixth of the die width. The block puts no wire or strap in
+them, and its LEF shows them free. The supply grid uses M1 rails and straps on
+M5 to M9, with M8 and M9 for power alone and the supply pins on M9. The M6
+straps under each channel carry the SRAM current sideways to the M7 and M8
+stacks beside it.
+
+9 Budgets
+=========
+
+9.1 Cycle budget
+----------------
+
+Setup has 1,000 ps less 30 ps of uncertainty, clock OCV, the scan flop's setup
+and the 5% derate, which leaves about 886 ps for clock-to-output and logic.
+M1 is one cycle by architecture and needs about 850 ps at SS (16:1 read, two
+5-bit compares, minimum select, entry write). S1 therefore registers the entry
+select one-hot, and the read and compare cone may use SLVT. Gather is split
+over G1 and G2 because its wires cross up to 130 um. G2 also does the ``min1``
+compare and the decremented select, which leaves C1 with the sign and the
+five-input sum. ``syn_ready`` and ``wt_valid`` come from flops through the
+reset gate only, and ``wt_ready`` reaches only the skid buffer.
+
+9.2 Throughput
+--------------
+
+A step is 16 iterations of 262 cycles plus the intake and output latency,
+about 4,200 cycles against a limit of 4,300 and a commit period of 5,000
+(five rounds of 1.0 us). The measured figures are in section 10.
+
+9.3 Power and IR drop
+---------------------
+
+Power at TT is estimated at 32 mW for the SRAMs (4 mW each at full access) and
+20 to 30 mW for the logic. The static IR drop must stay within 2% per rail
+(14 mV at TT). LVT is the default threshold voltage. SLVT is kept to at most
+25% of cells.
+
+10 Measured figures
+===================
+
+The figures printed by the testbench workload run are defined below.
+
+============================  ==========================================================  =======
+Figure                        Meaning                                                     Limit
+============================  ==========================================================  =======
+``FIGURE step_cycles``        Worst step, from acceptance of the round that completes a   4,300
+                              window to acceptance of its last weight beat, with
+                              ``wt_ready`` high and a conflict-free order
+``FIGURE iteration_cycles``   Worst full-window iteration, read from the
+                              ``ITERATION_CYCLES`` register, conflict-free order          264
+``FIGURE conflict_cycles``    Stall cycles from bank conflicts over the workload, read
+                              from ``CONFLICT_CYCLES``                                    0
+============================  ==========================================================  =======
+
+The workload is a distance-5 rotated surface code over ten rounds with X, Y
+and Z data errors and measurement errors (990 hyperedges of degree 1 to 4),
+generated and scheduled conflict-free by the model's own code.
