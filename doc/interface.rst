@@ -3,9 +3,9 @@
    interface.rst    Konini-BPD ports, registers and ring packets
    -----------------------------------------------------------------------------
 
-=============================
+====================
 Konini-BPD interface
-=============================
+====================
 
 1 Ports
 =======
@@ -193,28 +193,68 @@ then still have been carried out.
 The registers are 16 bits wide. The register map is listed below. Counters
 saturate at 65,535 and are cleared when ``ENABLE`` changes from 0 to 1.
 
-=======  ======================  ============  ========  ================================================
-Address  Name                    Access        Reset     Fields
-=======  ======================  ============  ========  ================================================
-0x00     ``CONTROL``             read, write   0x0000    [0] ``ENABLE``. Always writable. Other bits read 0
-0x01     ``ITERATIONS``          read, write   16        [4:0] iterations per step, 1 to 16. Writable
-                                                         only while disabled
-0x02     ``RECORDS``             read, write   256       [8:0] records per lane, 1 to 256, with
-                                                         ``RECORDS x LANES`` at most 1,024. Writable only
-                                                         while disabled
-0x03     ``STATUS``              read          0x0000    [0] ``ENABLED``, [1] ``PRIMED``, [2]
-                                                         ``TAG_ERROR``, [3] ``OVERRUN``, [4] ``STEP_BUSY``,
-                                                         [5] ``WINDOW_PENDING``
-0x04     ``TAG_ERRORS``          read          0         Rounds with an unexpected tag
-0x05     ``STEPS``               read          0         Steps whose last beat was accepted
-0x06     ``CONFLICT_CYCLES``     read          0         Stall cycles caused by bank conflicts
-0x07     ``ITERATION_CYCLES``    read          0         Longest iteration that is not the last of its
-                                                         step, in ``clk`` cycles from the first record
-                                                         read to the first record read of the next
-0x08     ``BACKPRESSURE_CYCLES`` read          0         Stall cycles caused by the weight output
-0x0F     ``IDENT``               read          0x4B00    [15:8] 0x4B, [3:0] ``LANES``
-                                               + LANES
-=======  ======================  ============  ========  ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 10 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CONTROL``
+     - read, write
+     - 0x0000
+     - [0] ``ENABLE``. Always writable. Other bits read 0
+   * - 0x01
+     - ``ITERATIONS``
+     - read, write
+     - 16
+     - [4:0] iterations per step, 1 to 16. Writable only while disabled
+   * - 0x02
+     - ``RECORDS``
+     - read, write
+     - 256
+     - [8:0] records per lane, 1 to 256, with ``RECORDS x LANES`` at most
+       1,024. Writable only while disabled
+   * - 0x03
+     - ``STATUS``
+     - read
+     - 0x0000
+     - [0] ``ENABLED``, [1] ``PRIMED``, [2] ``TAG_ERROR``, [3] ``OVERRUN``,
+       [4] ``STEP_BUSY``, [5] ``WINDOW_PENDING``
+   * - 0x04
+     - ``TAG_ERRORS``
+     - read
+     - 0
+     - Rounds with an unexpected tag
+   * - 0x05
+     - ``STEPS``
+     - read
+     - 0
+     - Steps whose last beat was accepted
+   * - 0x06
+     - ``CONFLICT_CYCLES``
+     - read
+     - 0
+     - Stall cycles caused by bank conflicts
+   * - 0x07
+     - ``ITERATION_CYCLES``
+     - read
+     - 0
+     - Longest iteration that is not the last of its step, in ``clk`` cycles
+       from its first record read to the first record read of the next
+   * - 0x08
+     - ``BACKPRESSURE_CYCLES``
+     - read
+     - 0
+     - Stall cycles caused by the weight output
+   * - 0x0F
+     - ``IDENT``
+     - read
+     - 0x4B00 + ``LANES``
+     - [15:8] 0x4B, [3:0] ``LANES``
 
 The ``STATUS`` bits mean the following. ``ENABLED`` follows ``CONTROL.ENABLE``.
 ``PRIMED`` is set when the priming pass after the latest enable has ended.

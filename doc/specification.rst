@@ -3,9 +3,9 @@
    specification.rst    Konini-BPD block specification
    -----------------------------------------------------------------------------
 
-==========================================
+===========================================
 Konini-BPD belief-propagation weight engine
-==========================================
+===========================================
 
 1 Design
 ========
@@ -54,14 +54,14 @@ iteration.
 
 All quantities use a 0.5-nat LSB and saturate. The formats are listed below.
 
-========================  ===============================  ===================
-Quantity                  Format                           Range
-========================  ===============================  ===================
-prior                     6-bit unsigned                   0 to 63
-message (both directions) 6-bit sign-magnitude             -31 to 31
-posterior                 10-bit two's complement          -120 to 183 reached
-check state               syndrome, parity, min1, min2     1 + 1 + 5 + 5 bits
-========================  ===============================  ===================
+==========================  ================================  ====================
+Quantity                    Format                            Range
+==========================  ================================  ====================
+prior                       6-bit unsigned                    0 to 63
+message (both directions)   6-bit sign-magnitude              -31 to 31
+posterior                   10-bit two's complement           -120 to 183 reached
+check state                 syndrome, parity, min1, min2      1 + 1 + 5 + 5 bits
+==========================  ================================  ====================
 
 In a message, bit 5 is the sign and bits 4 to 0 the magnitude. Zero is always
 encoded as positive (bit 5 clear). The offset of the min-sum rule is one LSB.
@@ -295,12 +295,22 @@ The last beat sets ``last`` and fills unused posterior fields with zero. At
 
 The two clocks are listed below. They are asynchronous in every mode.
 
-==========  ===========  ===========  ==========================================
-Clock       func         shift        Function
-==========  ===========  ===========  ==========================================
-``clk``     1.0 ns       10 ns        Core pipeline, intake, output, bridge core half
-``ring_clk``10 ns        10 ns        Ring node and bridge ring half
-==========  ===========  ===========  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Clock
+     - func
+     - shift
+     - Function
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - Core pipeline, intake, output, core half of the bridge
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - Ring node, ring half of the bridge
 
 Clock gating uses ``ICGx*_ASAP7_75t_*`` cells behind ``bpd_clock_gate``, with
 the test enable on ``scan_en``. Gate enables are forced on while the domain's
@@ -327,12 +337,28 @@ length and the port behaviour are given in the interface specification.
 
 The two sign-off modes are listed below.
 
-=========  ========  ==========  =========  =============  ======================
-Mode       ``clk``   ``ring_clk````scan_en````test_mode``  SDC
-=========  ========  ==========  =========  =============  ======================
-func       1.0 ns    10 ns       0          0              constraints/func.sdc
-shift      10 ns     10 ns       1          1              constraints/shift.sdc
-=========  ========  ==========  =========  =============  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 12 14 36
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+     - ``test_mode``
+     - SDC
+   * - func
+     - 1.0 ns
+     - 10 ns
+     - 0
+     - 0
+     - ``constraints/func.sdc``
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+     - ``constraints/shift.sdc``
 
 Every flop except the reset and crossing synchronizers is a scan flop
 (``SDFH*``, whose only output is ``QN``, so chains invert). Chains 0 to 15 are
