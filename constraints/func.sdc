@@ -1,0 +1,115 @@
+# -----------------------------------------------------------------------------
+# func.sdc    functional mode constraints of konini_bpd
+# -----------------------------------------------------------------------------
+# Times in ps, capacitances in fF.
+
+# =============================================================================
+# Clocks
+# =============================================================================
+create_clock -name clk      -period 1000  [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# =============================================================================
+# Mode
+# =============================================================================
+# Functional mode holds the scan shift enable and the test mode low
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# =============================================================================
+# Derates
+# =============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes 10% on both sides
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# =============================================================================
+# Port drivers and loads
+# =============================================================================
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# =============================================================================
+# clk: west, syndrome intake
+# =============================================================================
+set syndrome_inputs [get_ports {syn_valid syn_data[*]}]
+set_input_delay  {*}$core_clock -max 450 $syndrome_inputs
+set_input_delay  {*}$core_clock -min 0   $syndrome_inputs
+set_output_delay {*}$core_clock -max 450 [get_ports syn_ready]
+set_output_delay {*}$core_clock -min 0   [get_ports syn_ready]
+
+# =============================================================================
+# clk: east, weights to the matcher
+# =============================================================================
+set_input_delay  {*}$core_clock -max 400 [get_ports wt_ready]
+set_input_delay  {*}$core_clock -min 0   [get_ports wt_ready]
+
+set weight_outputs [get_ports {wt_valid wt_data[*]}]
+set_output_delay {*}$core_clock -max 400 $weight_outputs
+set_output_delay {*}$core_clock -min 0   $weight_outputs
+
+# =============================================================================
+# clk: scan chains 0 to 15
+# =============================================================================
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_inputs  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$core_clock -max 500 $core_scan_inputs
+set_input_delay  {*}$core_clock -min 0   $core_scan_inputs
+set_output_delay {*}$core_clock -max 500 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0   $core_scan_outputs
+
+# =============================================================================
+# ring_clk: south, configuration ring and scan chain 16
+# =============================================================================
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay  {*}$ring_clock -max 5000 $ring_inputs
+set_input_delay  {*}$ring_clock -min 0    $ring_inputs
+
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_clock -max 5000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0    $ring_outputs
+
+set_input_delay  {*}$ring_clock -max 5000 [get_ports {scan_in[16]}]
+set_input_delay  {*}$ring_clock -min 0    [get_ports {scan_in[16]}]
+set_output_delay {*}$ring_clock -max 5000 [get_ports {scan_out[16]}]
+set_output_delay {*}$ring_clock -min 0    [get_ports {scan_out[16]}]
+
+# =============================================================================
+# Resets
+# =============================================================================
+# Both resets are asynchronous and enter through their synchronizers. The path
+# to the synchronizer clear is bounded to one core period, and hold is not
+# checked because the release is retimed by the synchronizer.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# =============================================================================
+# Crossings between clk and ring_clk
+# =============================================================================
+# The clocks are asynchronous. Bridge requests and acknowledges end on
+# two-flop synchronizers and the bridge data is held stable by the four-phase
+# handshake, so each crossing is bounded to one core period without a hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,173 @@
+# -----------------------------------------------------------------------------
+# backend_common.tcl    corners, constraints and reports of back-end stages
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Corners and modes
+# =============================================================================
+# Every back-end session times both modes at SS and FF together, so that one
+# repair sees setup, hold and the shift paths at once. The macro has a typical
+# view only, and the constraints derate it. The RVT buffer library is read for
+# the port driver alone. A session that writes one corner's views narrows
+# corner_names and mode_files first.
+if {![info exists corner_names]} {
+  set corner_names {SS FF}
+}
+if {![info exists mode_files]} {
+  set mode_files {func constraints/func.sdc shift constraints/shift.sdc}
+}
+
+set flavours {LVT}
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] ne "NULL"} {
+  lappend flavours SLVT
+}
+
+# The first library read sets the units, so the ps and fF cell libraries come
+# ahead of the SRAM view, which is in ns and pF. Scenes are defined before any
+# parasitics are set, since the estimator sizes its tables by scene.
+suppress_message STA 1212
+suppress_message ORD 2056
+set read_libs {}
+foreach corner $corner_names {
+  set corner_libs($corner) {}
+  foreach flavour $flavours {
+    foreach lib $slow_libs {
+      set lib [string map [list _LVT_ _${flavour}_] $lib]
+      lappend corner_libs($corner) [string map [list _SS_ _${corner}_] $lib]
+    }
+  }
+  lappend corner_libs($corner) [string map [list _SS_ _${corner}_] $driver_lib] $macro_lib
+  foreach lib $corner_libs($corner) {
+    if {$lib ni $read_libs} {
+      read_liberty $lib
+      lappend read_libs $lib
+    }
+  }
+}
+set_dont_use $dont_use_cells
+
+set scene_names {}
+foreach {mode sdc_file} $mode_files {
+  set_mode $mode
+}
+foreach {mode sdc_file} $mode_files {
+  foreach corner $corner_names {
+    define_scene ${mode}_$corner -mode $mode -liberty $corner_libs($corner)
+    lappend scene_names ${mode}_$corner
+  }
+}
+
+# =============================================================================
+# Wire parasitics before extraction
+# =============================================================================
+# Clock nets are estimated on M5, where the tree is meant to run, in place of
+# the platform's mean of 51 ohm/um over all layers.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
+set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
+set_wire_rc -clock -layer M5
+
+# =============================================================================
+# Constraints
+# =============================================================================
+# Each mode's constraints are read into a mode of their own, and each pair of
+# mode and corner is a scene. The constraints are read again once the tree is
+# built, so that the port budgets follow its mean arrival. Once scenes exist,
+# set_mode no longer moves the command mode, so a scene of the mode is made
+# the command scene instead.
+#
+# The arrival helper refuses a second input delay with a reference pin on one
+# port, since replacing one crashes OpenSTA. Its record is kept for each mode,
+# because the modes hold separate delays and one does not replace another.
+set referenced_by_mode {}
+
+proc source_constraints {tree_built} {
+  set ::clock_tree_built $tree_built
+  foreach {mode sdc_file} $::mode_files {
+    sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $::corner_names 0]]
+    if {[info exists ::clock_arrival::referenced]} {
+      set ::clock_arrival::referenced [expr {[dict exists $::referenced_by_mode $mode] ? [dict get $::referenced_by_mode $mode] : {}}]
+    }
+    uplevel #0 [list source $sdc_file]
+    dict set ::referenced_by_mode $mode $::clock_arrival::referenced
+  }
+}
+
+# =============================================================================
+# Reports
+# =============================================================================
+# One line of slack a scene, in the form the run table takes
+proc report_stage_slack {stage} {
+  foreach name $::scene_names {
+    set scene     [sta::find_scene $name]
+    set setup_wns [sta::worst_slack_scene $scene max]
+    set hold_wns  [sta::worst_slack_scene $scene min]
+    set setup_tns [sta::total_negative_slack_scene_cmd $scene max]
+    set hold_tns  [sta::total_negative_slack_scene_cmd $scene min]
+    puts [format "SLACK %-12s %-8s setup_wns %8.1f setup_tns %10.1f hold_wns %8.1f hold_tns %10.1f ps" \
+      $stage $name \
+      [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] \
+      [sta::time_sta_ui $hold_wns] [sta::time_sta_ui $hold_tns]]
+  }
+}
+
+# Clock latency at every register and macro clock pin, by clock and corner.
+# Skew here is the spread of arrivals, which is what port budgets and hold
+# between neighbours see, rather than the worst related pair.
+proc report_clock_tree {stage} {
+  set macro_masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_masters [[$inst getMaster] getName]
+    }
+  }
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [[$pin instance] cell]
+    set kind [expr {[get_name $cell] in $macro_masters ? "macro" : "register"}]
+    set vertex [lindex [$pin vertices] 0]
+    dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
+      lassign $key clock scene edge
+      if {$edge ne "rise"} continue
+      dict lappend arrivals [list $clock $scene $kind] [list $seconds [get_full_name $pin]]
+    }
+  }
+  dict for {key values} $arrivals {
+    lassign $key clock scene kind
+    set times [lsort -real -index 0 $values]
+    set low   [lindex $times 0]
+    set high  [lindex $times end]
+    set total 0.0
+    foreach item $times {
+      set total [expr {$total + [lindex $item 0]}]
+    }
+    set mean [expr {$total / [llength $times]}]
+    puts [format "CLOCK %-12s %-9s %-8s %-8s pins %5d latency min %6.1f mean %6.1f max %6.1f spread %6.1f ps" \
+      $stage $clock $scene $kind [llength $times] \
+      [sta::time_sta_ui [lindex $low 0]] [sta::time_sta_ui $mean] \
+      [sta::time_sta_ui [lindex $high 0]] \
+      [sta::time_sta_ui [expr {[lindex $high 0] - [lindex $low 0]}]]]
+    if {$kind eq "register"} {
+      puts "      earliest [lindex $low 1]"
+      puts "      latest   [lindex $high 1]"
+    }
+  }
+}
+
+# Cells by threshold flavour
+proc report_flavours {stage} {
+  set counts [dict create LVT 0 SLVT 0 RVT 0]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr total
+    switch -regexp -- [$master getName] {
+      {_SL$} { dict incr counts SLVT }
+      {_L$}  { dict incr counts LVT }
+      {_R$}  { dict incr counts RVT }
+    }
+  }
+  puts [format "CELLS %-10s total %6d LVT %6d SLVT %6d RVT %6d" $stage $total \
+    [dict get $counts LVT] [dict get $counts SLVT] [dict get $counts RVT]]
+}
