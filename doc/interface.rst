@@ -257,7 +257,8 @@ saturate at 65,535 and are cleared when ``ENABLE`` changes from 0 to 1.
      - [15:8] 0x4B, [3:0] ``LANES``
 
 The ``STATUS`` bits mean the following. ``ENABLED`` follows ``CONTROL.ENABLE``.
-``PRIMED`` is set when the priming pass after the latest enable has ended.
+``PRIMED`` is set when the priming pass after the latest enable has ended,
+and stays set through a disable until the next enable.
 ``TAG_ERROR`` and ``OVERRUN`` are sticky until the next enable. ``STEP_BUSY``
 is set from the swap that starts a step until the step's last beat is
 accepted. ``WINDOW_PENDING`` shows the intake's pending copy.

@@ -253,29 +253,43 @@ F3 compares the bank numbers of all slot pairs and counts how many slots of
 the group hit each bank. The count travels with the group. A group whose
 largest count ``n`` exceeds 1 stays in G1 for ``n`` cycles. In each of them
 every bank serves the lowest-numbered slot that still waits for it, and the
-served slot's result is kept in its gather hold register at G2. The same
-happens again in S1, where every bank merges one slot per cycle in slot order.
-The whole pipeline holds for ``n - 1`` cycles at G1 and again at S1. Merges
-commute, so the serve order changes no result.
+served slot's result is kept in its gather hold register at G2. F1 to G1 hold
+for the ``n - 1`` extra cycles, and the stages behind G1 run on with empty
+cycles, because the bank gather registers still feed the group ahead when the
+first extra read lands.
+
+The same group serves its merges again at S1, where every bank takes one slot
+per cycle in slot order from per-slot pending flags. F1 to C2 hold for the
+``n - 1`` extra cycles. S1 and M1 never hold, and a served slot clears its
+pending flag, so no merge repeats. Merges commute, so the serve order changes
+no result.
 
 5.4 Stalls
 ----------
 
-Every stall is registered. A stall register output reaches every pipeline
-register, all SRAM enables and every check-state write port in the next cycle,
-through clock-gate enables and replicated stall registers (one per lane and one
-per bank column). The stall causes are a group that still has slots to serve
-in G1 or in S1, and backpressure from the weight output.
+Every stall is registered. A stall register output reaches the pipeline
+registers it holds, and the SRAM enables, in the next cycle, through
+clock-gate enables and replicated stall registers (one per lane and one per
+bank column). The stall causes are a group that still has slots to serve in G1
+or in S1, and backpressure from the weight output. The check-state write ports
+see a stall only through the swap and the clear, which wait for a cycle of the
+pass that is not held.
 
 One SRAM read is still in flight when a stall lands, and a disabled macro does
 not hold its output, so each lane keeps that word in the second entry of its
 two-word read skid.
 
-The weight output sets the backpressure stall from the occupancy of its skid
-buffer. The buffer has at least three entries, because beats keep arriving
-until the registered stall lands. The sequencer, its counters, the swap and the
-clear hold while the pipeline is stalled, so a stall shifts the timing and
+The weight output requests the backpressure stall from the occupancy of its
+skid buffer and the beat it takes in the same cycle, never from ``wt_ready``
+directly. The buffer has three entries at ``LANES = 4`` and four at
+``LANES = 5``, because beats keep arriving until the registered stall lands.
+Backpressure holds the pipeline only in the last iteration of a step, the one
+that emits posteriors. The sequencer, its counters, the swap and the clear hold
+while the front of the pipeline is stalled, so a stall shifts the timing and
 changes no result.
+
+The replicated stall and swap registers carry the ``keep`` attribute, one
+register per ``always`` block, so that synthesis does not merge them.
 
 5.5 Weight output
 -----------------
@@ -285,7 +299,9 @@ to the weight output. It packs them into dense beats of four posteriors in
 hyperedge order, so that beat ``b`` holds hyperedges ``4b`` to ``4b + 3`` and
 carries base index ``4b``. A step emits ``ceil(RECORDS x LANES / 4)`` beats.
 The last beat sets ``last`` and fills unused posterior fields with zero. At
-``LANES = 4`` every address gives exactly one beat.
+``LANES = 4`` every address gives exactly one beat. At ``LANES = 5`` an address gives five
+posteriors and a beat takes four, so the weight output holds the last
+iteration for about a fifth of its addresses.
 
 6 Clocks, resets and modes
 ==========================
