@@ -72,7 +72,8 @@ report: place
 picture: place
 	$(call stage,3_picture,$(FLOW)/3_place.odb flow/picture.tcl flow/settings.tcl,xvfb-run -a openroad -gui -exit -no_init flow/picture.tcl)
 
-# Later stages, not written yet
+# Clock tree, routing, finishing and the hand-off views follow placement.
+# Until their scripts exist, these targets stop with an error.
 cts route finish views:
 	@echo "$@: stage not implemented yet"
 	@exit 1

@@ -17,12 +17,12 @@ report_stage_slack place
 # =============================================================================
 # Clock entry
 # =============================================================================
-# Placement repair treats the clocks as plain nets and buffers them. Those
-# buffers come out, so that the tree builder sees every sink. The port buffer
-# of each clock stays as the entry of its tree, is moved onto the pin on the
-# south edge and made strong enough for the trunk to the tree's root. Its
-# master is one that the tree builder does not use, or the builder would take
-# the net for one that it had already built.
+# Placement repair may treat the clocks as plain nets and buffer them. Such
+# buffers come out, so that the tree builder sees every sink. Each clock
+# enters through one strong buffer on its pin at the south edge, which drives
+# the trunk to the tree's root: the port buffer of placement where there is
+# one, or a new one. Its master is one that the tree builder does not use, or
+# the builder would take the net for one that it had already built.
 set entry_buffer BUFx12f_ASAP7_75t_L
 set block [ord::get_db_block]
 
@@ -48,18 +48,20 @@ proc clock_buffers_below {net through_gates} {
   return $found
 }
 
-set entry_nets {}
 foreach port [list $core_clock_port $ring_clock_port] {
   set bterm [$block findBTerm $port]
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set entry {}
-  foreach load [[$bterm getNet] getITerms] {
-    if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
-      set entry [$load getInst]
-    }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set entry [[lindex $loads 0] getInst]
+  } else {
+    set inserted [insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $entry_buffer \
+      -buffer_name ${port}_entry -location [list [ord::dbu_to_microns $pin_x] $row_height]]
+    set entry [sta::sta_to_db_inst $inserted]
   }
-  if {$entry eq ""} {
-    utl::error FLW 900 "clock port $port has no port buffer"
-  }
+
   set repair_buffers {}
   foreach inst [clock_buffers_below [[$entry findITerm Y] getNet] 1] {
     lappend repair_buffers [$inst getName]
@@ -69,11 +71,8 @@ foreach port [list $core_clock_port $ring_clock_port] {
   }
 
   $entry swapMaster [[ord::get_db] findMaster $entry_buffer]
-  set pin_box [$bterm getBBox]
-  set row_height_dbu [ord::microns_to_dbu $row_height]
-  $entry setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $row_height_dbu
+  $entry setLocation $pin_x [ord::microns_to_dbu $row_height]
   $entry setPlacementStatus PLACED
-  dict set entry_nets $port [[$entry findITerm Y] getNet]
   puts "CTS: $port enters through [$entry getName], [llength $repair_buffers] placement buffers removed"
 }
 detailed_placement
@@ -129,7 +128,7 @@ estimate_parasitics -placement
 # a tap is near and a long wire does not eat the gain.
 set tap_buffer       BUFx6f_ASAP7_75t_L
 set tap_buffer_delay 12.0
-set tap_early        55.0
+set tap_early        35.0
 set tap_cost_per_um  0.5
 set tap_scene        func_FF
 
@@ -221,7 +220,7 @@ write_db $work_dir/4_1_tree.odb
 # Both corners are loaded, so one pass fixes setup at SS and hold at FF. The
 # hold margin covers the gap between placement estimates and extraction.
 set setup_margin 10
-set hold_margin  15
+set hold_margin  10
 
 repair_design
 repair_timing \

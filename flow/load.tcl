@@ -32,7 +32,7 @@ proc read_constraints {sdc} {
   if {$failed} {
     error $result
   }
-  set unmatched [regexp -all -inline -line {^.*(not found|no valid objects).*$} $messages]
+  set unmatched [regexp -all -inline -line {^.*(?:not found|no valid objects).*$} $messages]
   if {[llength $unmatched]} {
     error "$sdc: [llength $unmatched] constraints match nothing"
   }

@@ -56,12 +56,15 @@ foreach {stage pattern} $pipeline_stages {
 # =============================================================================
 # Size
 # =============================================================================
-set counts [dict create cells 0 flops 0 scan_flops 0 clock_gates 0 buffers 0 taps 0 macros 0 slvt 0]
+set counts [dict create cells 0 non_scan_flops 0 scan_flops 0 clock_gates 0 buffers 0 taps 0 macros 0 slvt 0]
 set cell_area 0.0
+set used_area 0.0
 set dbu [$block getDefUnits]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set used_area [expr {$used_area + $area}]
   if {[$master isBlock]} {
     dict incr counts macros
     continue
@@ -71,9 +74,9 @@ foreach inst [$block getInsts] {
     continue
   }
   dict incr counts cells
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
   if {[string match SDFH* $name]} { dict incr counts scan_flops }
-  if {[string match DFF* $name]}  { dict incr counts flops }
+  if {[string match DFF* $name]}  { dict incr counts non_scan_flops }
   if {[string match ICG* $name]}  { dict incr counts clock_gates }
   if {[regexp {^(BUF|HB)} $name]} { dict incr counts buffers }
   if {[string match *_SL $name]}  { dict incr counts slvt }
@@ -82,10 +85,11 @@ dict for {key value} $counts {
   puts $summary [format "%-26s %10d" $key $value]
 }
 puts $summary [format "%-26s %10.1f um2" cell_area $cell_area]
-set die [$block getDieArea]
+set die  [$block getDieArea]
+set core [$block getCoreArea]
 puts $summary [format "%-26s %10.3f x %.3f um" die [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+puts $summary [format "%-26s %10.1f %%" utilization [expr {100.0 * $used_area * $dbu * $dbu / ([$core dx] * double([$core dy]))}]]
 close $summary
-report_design_area >> $prefix.summary.txt
 
 set file [open $prefix.summary.txt]
 puts [read $file]

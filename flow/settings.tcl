@@ -36,6 +36,9 @@ set seq_lib            $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 # the driver alone, and every RVT cell stays out of the netlist.
 set driver_lib         $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
+# =============================================================================
+# Synthesis
+# =============================================================================
 # Cells that neither synthesis nor repair may use. DFFHQx4 has no scan twin,
 # scan flops and clock gates come only from the scan step and the RTL, and
 # latches and flops with a clear or a falling edge have no scan flop at all.
@@ -59,11 +62,6 @@ set abc_driver         BUFx2_ASAP7_75t_L
 set abc_load_ff        3.898
 
 # =============================================================================
-# Synthesis
-# =============================================================================
-set clock_period_ps    1000
-
-# =============================================================================
 # Floorplan
 # =============================================================================
 set target_utilization 0.48
@@ -77,7 +75,7 @@ set site_width         0.054
 set macro_channel      12.0
 set macro_halo         2.0
 set macro_grid_x       0.108
-set macro_grid_y       2.160
+set macro_grid_y       0.048
 set lane_corners       {0 north-west 1 north-east 2 south-west 3 south-east}
 
 # Pins by edge and layer
@@ -106,6 +104,8 @@ set power_net          VDD
 set ground_net         VSS
 set supply_pin_layer   M9
 
+# Straps, with the M7 offset as a fallback for the one that the power grid
+# script fits between the channels
 # layer  width  spacing  pitch  offset
 set grid_straps {
   M5     0.120  0.072    5.400  0.300
@@ -150,6 +150,9 @@ set non_scan_flops     {*u_stage1 *u_stage2 *u_assert1 *u_assert2 *u_release1 *u
 set place_density      0.62
 set setup_margin_ps    0
 
+# =============================================================================
+# Reports
+# =============================================================================
 # Registers that end each pipeline stage, by name. M1 writes the next check
 # state and the swap loads the current one.
 set pipeline_stages {

@@ -26,8 +26,8 @@ read_slang --top $design_name -G LANES=$lanes {*}$rtl_files
 hierarchy -check -top $design_name
 
 # Generic synthesis
-# The stock adder map and ABC pass inside synth are skipped, because the delay
-# script of the final ABC run maps the adders faster at this size.
+# The kit's full-adder map and the ABC pass inside synth are left out. The
+# adders go to the final ABC run with the rest of the logic.
 synth -top $design_name -flatten -noabc
 chformal -remove
 
@@ -44,6 +44,9 @@ dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 
 # Logic
+# ABC maps for delay and then sizes against the driver and load below. It
+# inserts no buffers, since repair after placement buffers the fanout with
+# real wire loads.
 setundef -zero
 set abc_script $flow_dir/abc.script
 set script [open $abc_script w]
@@ -53,7 +56,7 @@ set constraints $flow_dir/abc.constr
 set constr [open $constraints w]
 puts $constr "set_driving_cell $abc_driver\nset_load $abc_load_ff"
 close $constr
-abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $clock_period_ps
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constraints
 
 # Clean netlist
 splitnets

@@ -31,11 +31,11 @@ proc overlaps {a b} {
 }
 
 # Utilization is judged where the outline was sized, before scan, buffers
-# and repair added area. The die steps by 2.16 um in height to keep the
-# north macros' pins on track, which moves utilization by at most 0.4 points
-# and the ratio by at most 0.8%.
-set utilization_tolerance 0.5
-set ratio_tolerance       0.01
+# and repair added area. The die steps by one M4 pitch in height and two
+# sites in width, which moves utilization by under 0.05 points and the ratio
+# by under 0.1%.
+set utilization_tolerance 0.1
+set ratio_tolerance       0.002
 
 # =============================================================================
 # Utilization at the floorplan
@@ -73,7 +73,7 @@ set height [microns [$die dy]]
 set ratio [expr {$width / $height}]
 set core  [$block getCoreArea]
 result outline [expr {abs($ratio / $aspect_ratio - 1.0) <= $ratio_tolerance && [$die xMin] == 0 && [$die yMin] == 0}] \
-  [format "%.3f x %.3f um, ratio %.3f, target %.1f within %.0f%%" $width $height $ratio $aspect_ratio [expr {100 * $ratio_tolerance}]]
+  [format "%.3f x %.3f um, ratio %.4f, target %.1f within %.1f%%" $width $height $ratio $aspect_ratio [expr {100 * $ratio_tolerance}]]
 
 # =============================================================================
 # Macro pairs

@@ -27,7 +27,66 @@ sdc  = ["constraints/shift.sdc"]
 # Scan
 # =============================================================================
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*", "scan_in*"]
 stage  = "layout"
-reason = "scan flops and chains are inserted after floorplan and global placement"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
+
+# =============================================================================
+# Clock-domain crossings
+# =============================================================================
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset pins bypass their synchronizers and drive the synchronous resets directly"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets through their synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_bridge.req_q", "u_ring_bridge.ack_q", "u_ring_bridge.core_up_q"]
+reason = "four-phase request and acknowledge, and the core reset state, between ring_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_bridge.ring_*_q", "u_ring_bridge.held_*_q", "u_ring_bridge.active_tag_q"]
+reason = "bridge words held stable from before the request rises until the acknowledge falls"
+
+# =============================================================================
+# Port budgets outside the specification's functional ones
+# =============================================================================
+# Scan ports, half of their clock's period
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func", "shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# Functional ports and resets keep their functional budgets in shift mode
+[[timing.port]]
+name      = "syn_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = "wt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "ring_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
