@@ -1,0 +1,62 @@
+..
+   -----------------------------------------------------------------------------
+   index.rst    table of flow runs and their records
+   -----------------------------------------------------------------------------
+
+==========
+Flow runs
+==========
+
+Each row below is one run of the flow on the full design at ``LANES = 4``.
+Slack is at SS with 5% OCV and 30 ps setup uncertainty. Placement runs use
+ideal clocks. A dash marks a figure that the stage does not produce.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 10 10 10 10 12 16
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,716
+     - ``r01_size_and_lanes.rst``
+   * - 2
+     - placement
+     - INF
+     - -
+     - -
+     - -
+     - -
+     - 6,738
+     - ``r02_first_placement.rst``
+   * - 3
+     - placement
+     - +41.8
+     - 0
+     - -
+     - -
+     - -
+     - 6,738
+     - ``r02_first_placement.rst``
+   * - 4
+     - placement
+     - +119.5
+     - 0
+     - -
+     - -
+     - -
+     - 6,880
+     - ``r03_placement_closed.rst``
