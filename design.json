@@ -32,7 +32,18 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=conflicts +ring_period_ns=5",
+      "+test=backpressure +ring_period_ns=5",
+      "+test=resets",
+      "+test=bridge",
+      "+test=ring",
+      "+test=limits +ring_period_ns=5",
+      "+test=reenable +ring_period_ns=5",
+      "+test=random +ring_period_ns=5 +seed=1",
+      "+test=random +ring_period_ns=5 +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bpd_model.py",

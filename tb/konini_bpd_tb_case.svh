@@ -23,7 +23,8 @@
   int          case_conflict_free;
   int          case_stall_per_pass;
   int          case_tag_errors;
-  bit          tag_pattern;
+  int          case_backpressure;
+  int          tag_pattern;
 
   // store contents as the bench has loaded them
   logic [63:0] shadow_store [0:1279];
@@ -175,8 +176,9 @@
                    case_stall_per_pass));
   endtask
 
-  // Tags start near the wrap, then skip two values and repeat one. The rounds
-  // themselves are unchanged, so the beats are too.
+  // Pattern 1 starts near the wrap, then skips two tags and repeats one.
+  // Pattern 2 repeats one tag throughout. The rounds themselves are unchanged,
+  // so the beats are too.
   task automatic tags_disturb();
     logic [7:0] tag;
     logic [7:0] expected;
@@ -188,6 +190,9 @@
       end
       if (index >= 6) begin
         tag = tag - 8'd1;
+      end
+      if (tag_pattern == 2) begin
+        tag = 8'h5A;
       end
       feed_round[index][31:24] = tag;
       if (index > 0 && tag != expected) begin
@@ -201,13 +206,11 @@
   // Configuration
   // ===========================================================================
   task automatic engine_disable();
-    bit accepted;
-
-    stage       = "disable";
-    feed_mode   = FEED_OFF;
-    wt_flush_ok = 1;
+    stage        = "disable";
+    feed_mode    = FEED_OFF;
+    wt_flush_ok  = 1;
     engine_state = ENGINE_UNKNOWN;
-    reg_write(REG_CONTROL, 16'h0000, ACCEPT, accepted);
+    reg_set(REG_CONTROL, 16'h0000);
     wait_cycles(2);
     beat_open    = 0;
     wt_flush_ok  = 0;
@@ -281,7 +284,7 @@
       feed_round[index] = case_round[index][31:0];
     end
     case_tag_errors = 0;
-    if (tag_pattern) begin
+    if (tag_pattern != 0) begin
       tags_disturb();
     end
     beat_total        = case_beats;
@@ -330,6 +333,8 @@
   // Counters and STATUS at the end of a case that ran to completion.
   task automatic case_check_end(input bit ready_was_high);
     int          value;
+    int          iteration_cycles;
+    int          conflict_cycles;
     logic [15:0] status;
     int          passes;
 
@@ -344,6 +349,7 @@
     reg_expect(REG_STATUS, status);
 
     read_register(REG_ITERATION_CYCLES, value);
+    iteration_cycles = value;
     if (case_iterations == 1) begin
       if (value != 0) begin
         fail($sformatf("ITERATION_CYCLES %0d with one iteration per step", value));
@@ -358,6 +364,7 @@
     end
 
     read_register(REG_CONFLICT_CYCLES, value);
+    conflict_cycles = value;
     passes = 1 + case_iterations * case_steps;
     if (case_conflict_free) begin
       if (value != 0) begin
@@ -377,6 +384,9 @@
     if (ready_was_high && value != 0) begin
       fail($sformatf("BACKPRESSURE_CYCLES %0d with wt_ready high throughout", value));
     end
+    case_backpressure = value;
+    note($sformatf("%s done: ITERATION_CYCLES %0d, CONFLICT_CYCLES %0d, BACKPRESSURE_CYCLES %0d, %0d cycles of syn_valid waiting",
+                   case_name, iteration_cycles, conflict_cycles, value, overrun_cycles));
   endtask
 
   // Runs the case loaded last from enable to its last beat.

@@ -71,7 +71,6 @@
   int          beat_count;
   int          beat_per_step;
   logic [63:0] beat_expect [0:4095];
-  longint      first_beat_edge [0:63];
   longint      last_beat_edge [0:63];
   int          steps_done;
   bit          wt_flush_ok;
@@ -178,9 +177,11 @@
   // ===========================================================================
   // Matcher readiness
   // ===========================================================================
-  // The sweep walks low times of 1 to 3 cycles against high times of 1 to 7,
-  // and restarts at a different pair in every step, so the lows land on every
-  // phase of the beat stream and of the registered stall.
+  // The sweep holds each pair of a high time and a low time, both of one to
+  // three cycles, for four rounds before moving to the next pair, and starts at
+  // another pair in every step. Short highs keep the skid buffer near its stall
+  // threshold, so the lows meet the registered stall at every phase of the
+  // beat stream.
   function automatic bit ready_decide(input longint edge_now);
     bit decision;
 
@@ -194,12 +195,12 @@
       default: begin
         if (sweep_left == 0) begin
           if (sweep_low) begin
-            sweep_index = (sweep_index + 1) % 21;
+            sweep_index = (sweep_index + 1) % 36;
             sweep_low   = 0;
-            sweep_left  = sweep_index % 7 + 1;
+            sweep_left  = (sweep_index / 4) % 3 + 1;
           end else begin
             sweep_low  = 1;
-            sweep_left = sweep_index / 7 + 1;
+            sweep_left = sweep_index / 12 + 1;
           end
         end
         sweep_left = sweep_left - 1;
@@ -210,7 +211,7 @@
   endfunction
 
   task automatic sweep_restart(input int step);
-    sweep_index = (step * 5 + sweep_base) % 21;
+    sweep_index = (step * 13 + sweep_base) % 36;
     sweep_low   = 1;
     sweep_left  = 0;
   endtask
@@ -284,9 +285,6 @@
                      beat_count, step, index, beat_expect[beat_count][55:0], data));
       return;
     end
-    if (index == 0) begin
-      first_beat_edge[step] = edge_now;
-    end
     if (data[55]) begin
       last_beat_edge[step] = edge_now;
       steps_done           = step + 1;
@@ -317,6 +315,10 @@
     bit          round_taken;
     bit          probe_taken;
 
+    // a clock that starts high in a randomized start falls at time zero
+    if ($realtime == 0.0) begin
+      return;
+    end
     edge_now   = core_cycle;
     ready_seen = syn_ready;
     valid_seen = wt_valid;

@@ -258,6 +258,9 @@
     int         entry;
     int         id;
 
+    if ($realtime == 0.0) begin
+      return;
+    end
     edge_now   = ring_cycle;
     valid_seen = ring_out_valid;
     data_seen  = ring_out_data;

@@ -8,15 +8,15 @@
 
   function automatic real run_budget_ns(input string name);
     case (name)
-      "workload":     return 400_000.0;
-      "conflicts":    return 200_000.0;
-      "backpressure": return 400_000.0;
-      "resets":       return 300_000.0;
-      "bridge":       return 900_000.0;
-      "ring":         return 200_000.0;
-      "limits":       return 300_000.0;
-      "reenable":     return 500_000.0;
-      "random":       return 300_000.0;
+      "workload":     return 300_000.0;
+      "conflicts":    return 150_000.0;
+      "backpressure": return 200_000.0;
+      "resets":       return 250_000.0;
+      "bridge":       return 400_000.0;
+      "ring":         return 150_000.0;
+      "limits":       return 200_000.0;
+      "reenable":     return 300_000.0;
+      "random":       return 200_000.0;
       default:        return 10_000.0;
     endcase
   endfunction
@@ -240,6 +240,16 @@
     end
     case_run(FEED_STREAM, 0, READY_HIGH, 100);
     case_run(FEED_RANDOM, 40, READY_RANDOM, 50);
+
+    // disables landing across the priming pass, the iterations and the beats,
+    // most of them while a group is being served
+    for (int point = 0; point < 20; point++) begin
+      stage = $sformatf("disable during a conflict order, %0d", point);
+      ready_mode = READY_HIGH;
+      case_enable(FEED_STREAM, 0);
+      wait_cycles(11 + 37 * point);
+      engine_disable();
+    end
     case_run(FEED_PERIODIC, 90, READY_SWEEP, 0);
   endtask
 
@@ -247,7 +257,7 @@
   // backpressure
   // ===========================================================================
   // A wt_ready low of 'cycles' starts after beat 'beat' of a case run with
-  // rounds every 'period' cycles. Returns once all beats are in.
+  // rounds every 'period' cycles. Returns once that beat is in.
   task automatic long_low_run(input int beat, input int cycles, input int period);
     case_configure();
     ready_mode      = READY_HIGH;
@@ -257,17 +267,30 @@
     wait_beats(beat);
   endtask
 
+  task automatic sweep_check();
+    if (case_backpressure == 0) begin
+      fail("the wt_ready sweep never set the backpressure stall");
+    end
+  endtask
+
   task automatic test_backpressure();
     int          value;
     logic [15:0] status;
 
-    // lows of one to three cycles over every phase of the beat stream
-    case_load("conflicts");
+    // Lows of one to three cycles over every phase of the beat stream. The
+    // conflict-free full store gives one beat per cycle, which is what fills
+    // the skid buffer, so every pass there must set the stall.
+    case_load("limits_full");
     for (int pass = 0; pass < 3; pass++) begin
-      stage      = $sformatf("wt_ready sweep on conflicts, %0d", pass);
-      sweep_base = pass * 7;
-      case_run(pass == 1 ? FEED_RANDOM : FEED_STREAM, 30, READY_SWEEP, 0);
+      stage      = $sformatf("wt_ready sweep on limits_full, %0d", pass);
+      sweep_base = pass * 11;
+      case_run(FEED_STREAM, 0, READY_SWEEP, 0);
+      sweep_check();
     end
+    case_load("conflicts");
+    stage      = "wt_ready sweep on conflicts";
+    sweep_base = 7;
+    case_run(FEED_RANDOM, 30, READY_SWEEP, 0);
 
     // a long low on the conflict-heavy order holds window 1 pending
     stage = "long wt_ready low, conflicts";
@@ -287,11 +310,9 @@
     case_check_end(0);
 
     case_load("random_small");
-    for (int pass = 0; pass < 3; pass++) begin
-      stage      = $sformatf("wt_ready sweep on random_small, %0d", pass);
-      sweep_base = pass * 7 + 3;
-      case_run(pass == 1 ? FEED_STREAM : FEED_RANDOM, 30, READY_SWEEP, 0);
-    end
+    stage      = "wt_ready sweep on random_small";
+    sweep_base = 20;
+    case_run(FEED_STREAM, 0, READY_SWEEP, 0);
     sweep_base = 0;
 
     // A long low in the last iteration of step 0, with a round every 50
@@ -707,7 +728,6 @@
     int          id;
     int          first_id;
     int          second_id;
-    int          count;
     logic [15:0] value;
     logic [7:0]  unknown [0:10];
     logic [7:0]  read_only [0:6];
@@ -995,7 +1015,6 @@
   // Register reads and harmless writes while a case runs. STEPS must lie
   // between the steps seen before the request and after its response.
   task automatic random_ring_traffic();
-    int          id;
     int          steps_before;
     logic [15:0] value;
 
@@ -1010,11 +1029,17 @@
         end
         1: begin
           reg_read(REG_STATUS, value);
-          if (value[ST_ENABLED] !== 1'b1 || value[15:6] !== 10'h0 || value[ST_TAG_ERROR] !== 1'b0) begin
+          if (value[ST_ENABLED] !== 1'b1 || value[15:6] !== 10'h0 ||
+              (case_tag_errors == 0 && value[ST_TAG_ERROR] !== 1'b0)) begin
             fail($sformatf("STATUS reads %04h while enabled", value));
           end
         end
-        2: reg_expect(REG_TAG_ERRORS, 16'h0000);
+        2: begin
+          reg_read(REG_TAG_ERRORS, value);
+          if (int'(value) > case_tag_errors || int'(value) > rounds_accepted) begin
+            fail($sformatf("TAG_ERRORS reads %0d after %0d rounds", value, rounds_accepted));
+          end
+        end
         3: reg_refused(REG_ITERATIONS, 16'($urandom_range(16, 1)));
         default: reg_set(REG_CONTROL, 16'h0001);
       endcase
@@ -1029,12 +1054,13 @@
     int percent;
 
     case_load("random_small");
-    for (int pass = 0; pass < 6; pass++) begin
+    for (int pass = 0; pass < 7; pass++) begin
       stage   = $sformatf("random pass %0d", pass);
       feed    = (pass == 0) ? FEED_STREAM : $urandom_range(FEED_RANDOM, FEED_PERIODIC);
       gap     = $urandom_range(200, 1);
       ready   = (pass == 0) ? READY_HIGH : $urandom_range(READY_RANDOM, READY_SWEEP);
       percent = $urandom_range(95, 15);
+      tag_pattern = (pass == 6) ? 2 : 0;
       case_configure();
       ready_mode    = ready;
       ready_percent = percent;
@@ -1059,4 +1085,5 @@
       ready_mode = READY_HIGH;
       case_check_end(ready == READY_HIGH);
     end
+    tag_pattern = 0;
   endtask
