@@ -38,8 +38,8 @@ define stage
 endef
 
 .PHONY: all synth floorplan scan pdn global_place place report picture ci-flow \
-        flow-checks check-floorplan check-floorplan-fails early \
-        cts route finish views clean
+        flow-checks check-floorplan check-floorplan-fails early ci xcheck \
+        xcheck-negative clean
 
 all: report picture
 
@@ -72,11 +72,8 @@ report: place
 picture: place
 	$(call stage,3_picture,$(FLOW)/3_place.odb flow/picture.tcl flow/settings.tcl,xvfb-run -a openroad -gui -exit -no_init flow/picture.tcl)
 
-# Clock tree, routing, finishing and the hand-off views follow placement.
-# Until their scripts exist, these targets stop with an error.
-cts route finish views:
-	@echo "$@: stage not implemented yet"
-	@exit 1
+# Clock tree, routing, finish, hand-off views and ECO
+include flow/backend.mk
 
 # =============================================================================
 # Checks
@@ -120,7 +117,19 @@ check-floorplan-fails:
 	@echo "check_floorplan fails on the damaged floorplan as expected"
 
 early:
-	$(SIGNOFF) run signoff/konini_bpd.toml --early $(FLOW)/3_place.odb
+	$(SIGNOFF) run signoff/konini_bpd.toml --early $(FLOW)/3_place.odb --out build/signoff-early
+
+# =============================================================================
+# Own simulations and CI
+# =============================================================================
+xcheck:
+	scripts/run_xcheck.sh
+
+xcheck-negative:
+	scripts/run_xcheck.sh --expect-fail --swap tests/cases/xcheck_bad
+
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(FLOW)

@@ -11,5 +11,5 @@ done
 
 # Python test runner and document checker
 if ! python3 -c "import pytest, docutils" 2>/dev/null; then
-  python3 -m pip install --quiet pytest docutils
+  python3 -m pip install --quiet --no-cache-dir pytest docutils
 fi

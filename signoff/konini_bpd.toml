@@ -90,3 +90,12 @@ output_ns = [0.0, 5.0]
 name     = "rst_n"
 modes    = ["shift"]
 input_ns = [0.0, 5.0]
+
+# =============================================================================
+# Power
+# =============================================================================
+# Activity of the workload's steps, without the store load through the ring
+[power]
+workload = "test=workload"
+from_ns  = "active_start_ns"
+to_ns    = "active_end_ns"

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# ci.sh    continuous integration checks in order
+# -----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Each step logs to build/ci/NAME.log, and a failing step does not stop the rest
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($(( $(date +%s) - start )) s)"
+    tail -40 "build/ci/$name.log"
+  fi
+}
+
+# Model and vectors
+step model_tests python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# Sign-off on the sources
+step signoff_function signoff run signoff/konini_bpd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
+
+# Own simulations
+step xcheck_rtl scripts/run_xcheck.sh
+step xcheck_negative scripts/run_xcheck.sh --expect-fail --swap tests/cases/xcheck_bad
+
+# Flow through placement with its checks
+step flow make ci-flow
+step signoff_early signoff run signoff/konini_bpd.toml --early build/flow/3_place.odb --out build/signoff-ci-early
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
