@@ -353,11 +353,16 @@ def test_conflicting_order():
 # Generated cases
 # -----------------------------------------------------------------------------
 
+def generated_cases(folder):
+    return sorted(name for name in os.listdir(folder)
+                  if os.path.isfile(os.path.join(folder, name, "params.hex")))
+
+
 def test_cases_are_reproduced(tmp_path):
     committed = os.path.join(HERE, "cases")
     make_cases.make_all(str(tmp_path))
     names = sorted(os.listdir(tmp_path))
-    assert names == sorted(os.listdir(committed))
+    assert names == generated_cases(committed)
     for name in names:
         files = sorted(os.listdir(tmp_path / name))
         assert files == sorted(os.listdir(os.path.join(committed, name)))
@@ -368,7 +373,7 @@ def test_cases_are_reproduced(tmp_path):
 
 def test_case_parameters():
     committed = os.path.join(HERE, "cases")
-    for name in os.listdir(committed):
+    for name in generated_cases(committed):
         folder = os.path.join(committed, name)
         tables = {}
         for file_name in ("params", "store", "rounds", "beats"):
