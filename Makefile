@@ -39,7 +39,7 @@ endef
 
 .PHONY: all synth floorplan scan pdn global_place place report picture ci-flow \
         flow-checks check-floorplan check-floorplan-fails early ci xcheck \
-        xcheck-negative clean
+        xcheck-negative lanes5 lanes5-negative clean
 
 all: report picture
 
@@ -127,6 +127,12 @@ xcheck:
 
 xcheck-negative:
 	scripts/run_xcheck.sh --expect-fail --swap tests/cases/xcheck_bad
+
+lanes5:
+	scripts/run_lanes5.sh
+
+lanes5-negative:
+	scripts/run_lanes5.sh --expect-fail
 
 ci:
 	scripts/ci.sh

@@ -249,7 +249,8 @@ saturate at 65,535 and are cleared when ``ENABLE`` changes from 0 to 1.
      - ``BACKPRESSURE_CYCLES``
      - read
      - 0
-     - Stall cycles caused by the weight output
+     - Stall cycles caused by the weight output. At ``LANES = 5`` this
+       includes the hold of the last iteration for surplus posteriors
    * - 0x0F
      - ``IDENT``
      - read

@@ -93,6 +93,34 @@ def random_store(count, generator):
     return store
 
 
+# Every slot position of every lane meets every bank within the first 16
+# addresses, at random entries, so the unused detectors 240 to 255 take
+# merges too. Three groups put all 16 slots on one bank, the last group of the
+# pass among them, so slot 15 is served sixteenth. The rest are random records.
+def covering_store(records, lanes, generator):
+    crowded = {24: 3, 57: 6, records - 1: 15}
+    store = []
+    for address in range(records):
+        for lane in range(lanes):
+            if address < 16 or address in crowded:
+                degree = 4
+                if address in crowded:
+                    banks = [crowded[address]] * 4
+                else:
+                    banks = [(address + 5 * slot + 3 * lane) % 16 for slot in range(4)]
+                detectors = [16 * generator.randrange(16) + bank for bank in banks]
+            else:
+                degree = generator.randint(1, 4)
+                detectors = [generator.randrange(256) for _ in range(4)]
+                if address % 7 == 3 and degree >= 2:
+                    detectors[degree - 1] = detectors[0]
+            prior = generator.choice([generator.randrange(64), generator.randrange(32, 64),
+                                      generator.randrange(12), generator.randrange(3)])
+            messages = [generator.randrange(64) for _ in range(4)]
+            store.append(encode_record(prior, detectors, messages, degree))
+    return store
+
+
 # -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
@@ -134,6 +162,18 @@ def make_all(root):
     store = random_store(32 * 4, generator)
     rounds = [generator.randrange(1 << 24) for _ in range(round_count(3))]
     summary["random_small"] = write_case(root, "random_small", 4, 32, 3, store, tagged(rounds), 3)
+
+    # every slot on every bank, 16-way conflicts
+    generator = random.Random(108)
+    store = covering_store(96, 4, generator)
+    rounds = [generator.randrange(1 << 24) for _ in range(round_count(2))]
+    summary["random_wide"] = write_case(root, "random_wide", 4, 96, 3, store, tagged(rounds), 2)
+
+    # one iteration per step
+    generator = random.Random(109)
+    store = random_store(24 * 4, generator)
+    rounds = [generator.randrange(1 << 24) for _ in range(round_count(3))]
+    summary["iterations_one"] = write_case(root, "iterations_one", 4, 24, 1, store, tagged(rounds), 3)
 
     return summary
 

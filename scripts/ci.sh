@@ -35,6 +35,8 @@ step signoff_function signoff run signoff/konini_bpd.toml --only lock,design,ben
 # Own simulations
 step xcheck_rtl scripts/run_xcheck.sh
 step xcheck_negative scripts/run_xcheck.sh --expect-fail --swap tests/cases/xcheck_bad
+step lanes5 scripts/run_lanes5.sh
+step lanes5_negative scripts/run_lanes5.sh --expect-fail
 
 # Flow through placement with its checks
 step flow make ci-flow

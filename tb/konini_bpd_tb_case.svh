@@ -7,6 +7,7 @@
   // ===========================================================================
   // Arrays are one bit wider than the data, and that bit is set beforehand, so
   // a short or long file shows up as a wrong line count.
+  string       case_root;
   string       case_name;
   logic [31:0] case_param [0:15];
   logic [64:0] case_store [0:1279];
@@ -81,7 +82,7 @@
 
     case_name = name;
     stage     = {"loading case ", name};
-    folder    = {"tests/cases/", name, "/"};
+    folder    = {case_root, "/", name, "/"};
     for (int index = 0; index < 16; index++) begin
       case_param[index] = 32'hFFFF_FFFF;
     end
@@ -276,6 +277,9 @@
   // Arms the checker and the feeder, then enables. Feeding starts once the
   // response has shown that the enable has been carried out.
   task automatic case_enable(input int mode, input int period);
+    if (engine_state != ENGINE_DISABLED) begin
+      engine_disable();
+    end
     stage = {"enable ", case_name};
     for (int index = 0; index < case_beats; index++) begin
       beat_expect[index] = case_beat[index];
@@ -380,9 +384,13 @@
       fail("CONFLICT_CYCLES is zero on an order with conflicts");
     end
 
+    // At five lanes an address gives more posteriors than a beat holds, so the
+    // output holds the last iteration for at least the surplus beats of a step.
     read_register(REG_BACKPRESSURE_CYCLES, value);
-    if (ready_was_high && value != 0) begin
-      fail($sformatf("BACKPRESSURE_CYCLES %0d with wt_ready high throughout", value));
+    if (ready_was_high && (value < case_steps * (case_beats_per_step - case_records) ||
+                           value > 2 * case_steps * (case_beats_per_step - case_records))) begin
+      fail($sformatf("BACKPRESSURE_CYCLES %0d with wt_ready high throughout, %0d surplus beats per step",
+                     value, case_beats_per_step - case_records));
     end
     case_backpressure = value;
     note($sformatf("%s done: ITERATION_CYCLES %0d, CONFLICT_CYCLES %0d, BACKPRESSURE_CYCLES %0d, %0d cycles of syn_valid waiting",

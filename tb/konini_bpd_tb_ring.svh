@@ -165,6 +165,14 @@
   // ===========================================================================
   // Response checker
   // ===========================================================================
+  // A packet whose header was taken before the node left its latest ring reset,
+  // and which had not begun to leave when that reset took effect, is lost.
+  function automatic bit ring_lost(input int id);
+    return ring_fall_valid && !ring_port_low && packet_may_cut[id] &&
+           packet_header[id] + RING_DELAY >= ring_fall_edge + 3 &&
+           packet_header[id] <= ring_rise_edge + 2;
+  endfunction
+
   task automatic ring_absent(input int id);
     if (packet_kind[id] != KIND_DROP && !packet_absent[id] && !packet_may_cut[id]) begin
       fail($sformatf("%s: no output at ring cycle %0d", packet_name(id), packet_header[id] + RING_DELAY));
@@ -180,6 +188,10 @@
     end
     if (ring_pending.size() > 0 && packet_header[ring_pending[0]] + RING_DELAY == edge_now) begin
       id = ring_pending[0];
+      if (ring_lost(id)) begin
+        fail($sformatf("%s was in the engine during the ring reset, but byte %02h left it", packet_name(id), data));
+        return;
+      end
       if (packet_kind[id] != KIND_DROP && !packet_absent[id]) begin
         out_id = ring_pending.pop_front();
         return;

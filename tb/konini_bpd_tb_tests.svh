@@ -17,6 +17,7 @@
       "limits":       return 200_000.0;
       "reenable":     return 300_000.0;
       "random":       return 200_000.0;
+      "lanes5":       return 400_000.0;
       default:        return 10_000.0;
     endcase
   endfunction
@@ -251,6 +252,22 @@
       engine_disable();
     end
     case_run(FEED_PERIODIC, 90, READY_SWEEP, 0);
+
+    // every slot position on every bank, and groups of sixteen slots on one
+    // bank, the last group of the pass among them
+    case_load("random_wide");
+    case_run(FEED_STREAM, 0, READY_HIGH, 100);
+
+    // disables that land in the long serves of the crowded groups, each
+    // followed by a re-enable, then a full run
+    for (int point = 0; point < 12; point++) begin
+      stage = $sformatf("disable during a sixteen-slot serve, %0d", point);
+      ready_mode = READY_HIGH;
+      case_enable(FEED_STREAM, 0);
+      wait_cycles(20 + 13 * point + $urandom_range(6, 0));
+      engine_disable();
+    end
+    case_run(FEED_RANDOM, 25, READY_RANDOM, 60);
   endtask
 
   // ===========================================================================
@@ -467,6 +484,37 @@
     end
   endtask
 
+  // Ring reset of minimum length with the headers of three packets in the
+  // delay line and a fourth arriving. Only the third is served here, and none
+  // of them may leave after the release.
+  task automatic ring_reset_full_line(input int variant);
+    int  ids [0:3];
+    real fall_time;
+
+    ring_drain();
+    reg_post(1, CMD_WRITE, REG_ITERATIONS, 16'd3, EITHER, 1, ids[0]);
+    reg_post(2, CMD_READ, REG_IDENT, 16'h1234, EITHER, 1, ids[1]);
+    reg_post(0, CMD_READ, REG_RECORDS, 16'hA55A, EITHER, 1, ids[2]);
+    reg_post(3, CMD_WRITE, REG_RECORDS, 16'd2, EITHER, 1, ids[3]);
+    ring_wait_sent(ids[1 + variant]);
+    #(0.01 * $urandom_range(250, 0));
+    fall_time = $realtime;
+    ring_reset_assert();
+    foreach (ids[index]) begin
+      packet_absent[ids[index]] = 1;
+    end
+    #(fall_time + 100.0 - $realtime);
+    ring_reset_release();
+    ring_reset_settle();
+    ring_drain();
+    foreach (ids[index]) begin
+      if (packet_state[ids[index]] != PACKET_ABSENT) begin
+        fail($sformatf("%s left the engine after the ring reset", packet_name(ids[index])));
+      end
+    end
+    reg_expect(REG_RECORDS, 16'(set_records));
+  endtask
+
   // Both resets of minimum length, a few ns apart in either order, from
   // wherever the engine happens to be.
   task automatic both_resets_random(input int first_store_id);
@@ -540,6 +588,10 @@
     ring_reset_in_traffic();
     stage = "ring reset, first packet";
     ring_reset_first_packet();
+    for (int variant = 0; variant < 2; variant++) begin
+      stage = $sformatf("ring reset, packets in the delay line, %0d", variant);
+      ring_reset_full_line(variant);
+    end
     stage = "run through the ring resets";
     case_wait_done();
     ready_mode = READY_HIGH;
@@ -748,9 +800,11 @@
     end
     read_only = '{REG_STATUS, REG_TAG_ERRORS, REG_STEPS, REG_CONFLICT_CYCLES, REG_ITERATION_CYCLES,
                   REG_BACKPRESSURE_CYCLES, REG_IDENT};
+    // values that ITERATIONS and RECORDS would both take
     foreach (read_only[index]) begin
       reg_refused(read_only[index], 16'h0000);
       reg_refused(read_only[index], 16'hFFFF);
+      reg_refused(read_only[index], 16'd5);
     end
     check_register_defaults();
 
@@ -972,6 +1026,9 @@
     case_load("limits_small");
     case_run(FEED_STREAM, 0, READY_HIGH, 100);
     case_run(FEED_RANDOM, 20, READY_SWEEP, 0);
+    case_load("iterations_one");
+    case_run(FEED_STREAM, 0, READY_HIGH, 100);
+    case_run(FEED_RANDOM, 20, READY_SWEEP, 0);
   endtask
 
   // ===========================================================================
@@ -1047,43 +1104,62 @@
     end
   endtask
 
-  task automatic test_random();
+  // One run of the case loaded last with random feed, readiness and ring
+  // traffic. A disable at a random point restarts the whole case when asked.
+  task automatic random_pass(input int pass, input bit first, input bit restart, input int tags);
     int feed;
     int gap;
     int ready;
     int percent;
 
+    stage   = $sformatf("random pass %0d on %s", pass, case_name);
+    feed    = first ? FEED_STREAM : $urandom_range(FEED_RANDOM, FEED_PERIODIC);
+    gap     = $urandom_range(200, 1);
+    ready   = first ? READY_HIGH : $urandom_range(READY_RANDOM, READY_SWEEP);
+    percent = $urandom_range(95, 15);
+    tag_pattern = tags;
+    case_configure();
+    ready_mode    = ready;
+    ready_percent = percent;
+    case_enable(feed, gap);
+
+    if (restart) begin
+      wait_cycles($urandom_range(1200, 0));
+      engine_disable();
+      ready_mode = ready;
+      case_enable(feed, gap);
+    end
+
+    random_traffic_stop = 0;
+    fork
+      random_ring_traffic();
+      begin
+        case_wait_done();
+        random_traffic_stop = 1;
+      end
+    join
+    ready_mode = READY_HIGH;
+    case_check_end(ready == READY_HIGH);
+    tag_pattern = 0;
+  endtask
+
+  task automatic test_random();
     case_load("random_small");
     for (int pass = 0; pass < 7; pass++) begin
-      stage   = $sformatf("random pass %0d", pass);
-      feed    = (pass == 0) ? FEED_STREAM : $urandom_range(FEED_RANDOM, FEED_PERIODIC);
-      gap     = $urandom_range(200, 1);
-      ready   = (pass == 0) ? READY_HIGH : $urandom_range(READY_RANDOM, READY_SWEEP);
-      percent = $urandom_range(95, 15);
-      tag_pattern = (pass == 6) ? 2 : 0;
-      case_configure();
-      ready_mode    = ready;
-      ready_percent = percent;
-      case_enable(feed, gap);
-
-      if (pass == 2 || pass == 4) begin
-        // disable at a random point, then the whole case again
-        wait_cycles($urandom_range(1200, 0));
-        engine_disable();
-        ready_mode = ready;
-        case_enable(feed, gap);
-      end
-
-      random_traffic_stop = 0;
-      fork
-        random_ring_traffic();
-        begin
-          case_wait_done();
-          random_traffic_stop = 1;
-        end
-      join
-      ready_mode = READY_HIGH;
-      case_check_end(ready == READY_HIGH);
+      random_pass(pass, pass == 0, pass == 2 || pass == 4, (pass == 6) ? 2 : 0);
     end
-    tag_pattern = 0;
+
+    case_load("random_wide");
+    random_pass(7, 0, 1, 0);
+    random_pass(8, 0, 0, 1);
+  endtask
+
+  // ===========================================================================
+  // lanes5
+  // ===========================================================================
+  // Selected only by the five-lane top, because the sign-off bench has four lanes.
+  task automatic test_lanes5();
+    case_load("lanes5");
+    case_run(FEED_STREAM, 0, READY_HIGH, 100);
+    case_run(FEED_RANDOM, 40, READY_SWEEP, 0);
   endtask
