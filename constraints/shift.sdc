@@ -99,10 +99,11 @@ set_output_delay {*}$ring_clock -min 0    [get_ports {scan_out[16]}]
 # Resets
 # =============================================================================
 # In test mode both resets bypass their synchronizers, and the tester drives
-# them like any other input of their clock.
-set_input_delay  {*}$core_clock -max 5000 [get_ports rst_n]
+# them like any other input of their clock. Their budget is 3 ns, because the
+# bypass also reaches the gated output valids, which keep the 5 ns ring budget.
+set_input_delay  {*}$core_clock -max 3000 [get_ports rst_n]
 set_input_delay  {*}$core_clock -min 0    [get_ports rst_n]
-set_input_delay  {*}$ring_clock -max 5000 [get_ports ring_rst_n]
+set_input_delay  {*}$ring_clock -max 3000 [get_ports ring_rst_n]
 set_input_delay  {*}$ring_clock -min 0    [get_ports ring_rst_n]
 
 # =============================================================================

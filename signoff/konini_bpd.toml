@@ -81,15 +81,26 @@ input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
-name      = "ring_*"
+name     = "ring_in_*"
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "ring_out_*"
 modes     = ["shift"]
-input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# The tester drives the reset pins in test mode, where they reach the gated
+# output valids through the synchronizer bypass
 [[timing.port]]
 name     = "rst_n"
 modes    = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name     = "ring_rst_n"
+modes    = ["shift"]
+input_ns = [0.0, 3.0]
 
 # =============================================================================
 # Power
