@@ -60,3 +60,12 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - -
      - 6,880
      - ``r03_placement_closed.rst``
+   * - 5
+     - global route
+     - +5.3
+     - 0
+     - +9.8 (FF)
+     - 0
+     - -
+     - -
+     - ``r04_clock_tree_global_route.rst``

@@ -29,3 +29,7 @@ cells higher and needs ten macros, where the requirements call for eight.
 ``LANES`` therefore stays at 4. The count after the clock tree and routing is
 to be recorded when those stages run. A later synthesis of the same RTL after
 the register-naming fix gave 44,596 cells (run 4).
+
+After the clock tree and hold repair (run 5) the design holds 62,732 cells
+besides the taps, more than the planned 51,000 at ``LANES = 4`` already, which
+confirms the choice.
