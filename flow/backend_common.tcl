@@ -25,6 +25,30 @@ if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] ne "NULL"} {
 # The first library read sets the units, so the ps and fF cell libraries come
 # ahead of the SRAM view, which is in ns and pF. Scenes are defined before any
 # parasitics are set, since the estimator sizes its tables by scene.
+#
+# OpenSTA passes no rising edge through a clock gate whose test enable is held
+# at 1, since the condition on its falling-only arc disables the default arc.
+# The sequential libraries are read from run-time copies without that
+# condition, so that shift mode times the gated registers as sign-off does.
+proc gate_view {lib} {
+  if {![string match *_SEQ_* $lib]} {
+    return $lib
+  }
+  set copy $::work_dir/liberty/[file tail $lib]
+  if {![file exists $copy]} {
+    file mkdir [file dirname $copy]
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+    set file [open $copy.[pid] w]
+    puts -nonewline $file $text
+    close $file
+    file rename -force $copy.[pid] $copy
+  }
+  return $copy
+}
+
 suppress_message STA 1212
 suppress_message ORD 2056
 set read_libs {}
@@ -33,7 +57,7 @@ foreach corner $corner_names {
   foreach flavour $flavours {
     foreach lib $slow_libs {
       set lib [string map [list _LVT_ _${flavour}_] $lib]
-      lappend corner_libs($corner) [string map [list _SS_ _${corner}_] $lib]
+      lappend corner_libs($corner) [gate_view [string map [list _SS_ _${corner}_] $lib]]
     }
   }
   lappend corner_libs($corner) [string map [list _SS_ _${corner}_] $driver_lib] $macro_lib
@@ -115,6 +139,7 @@ proc report_stage_slack {stage} {
 # Skew here is the spread of arrivals, which is what port budgets and hold
 # between neighbours see, rather than the worst related pair.
 proc report_clock_tree {stage} {
+  sta::worst_slack_cmd max
   set macro_masters {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -132,6 +157,16 @@ proc report_clock_tree {stage} {
       dict lappend arrivals [list $clock $scene $kind] [list $seconds [get_full_name $pin]]
     }
   }
+  set worst_slew 0.0
+  set worst_pin {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "CLOCK %-12s slowest clock pin slew %.1f ps at %s" $stage $worst_slew $worst_pin]
   dict for {key values} $arrivals {
     lassign $key clock scene kind
     set times [lsort -real -index 0 $values]
@@ -170,4 +205,40 @@ proc report_flavours {stage} {
   }
   puts [format "CELLS %-10s total %6d LVT %6d SLVT %6d RVT %6d" $stage $total \
     [dict get $counts LVT] [dict get $counts SLVT] [dict get $counts RVT]]
+}
+
+# =============================================================================
+# Hold leftovers
+# =============================================================================
+# repair_timing can stall on a few hold endpoints that have ample setup slack
+# (RSZ-0064), mostly scan inputs between registers under different clock
+# gates. Each such pin gets a buffer of its own in front of it, a round at a
+# time, until it clears the margin. The endpoints are listed before any edit,
+# because an edit leaves the found paths stale.
+proc repair_hold_leftovers {margin parasitics} {
+  set buffer [lindex $::min_buffer 0]
+  set added 0
+  set endpoints {}
+  for {set round 0} {$round < 6} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if {[$pin is_top_level_port]} continue
+      lappend pins [get_full_name $pin]
+    }
+    if {![llength $pins]} break
+    foreach name [lsort -unique $pins] {
+      dict set endpoints $name 1
+      set pin [get_pins $name]
+      set db_pin [sta::sta_to_db_pin $pin]
+      lassign [$db_pin getAvgXY] found x y
+      insert_buffer -load_pins $pin -buffer_cell $buffer \
+        -buffer_name hold_leftover -net_name hold_leftover \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr added
+    }
+    detailed_placement
+    estimate_parasitics $parasitics
+  }
+  puts "HOLD: $added buffers placed in front of [dict size $endpoints] endpoints left after repair"
 }

@@ -15,6 +15,21 @@ estimate_parasitics -placement
 report_stage_slack place
 
 # =============================================================================
+# Scan controls
+# =============================================================================
+# Both modes hold the scan enable and test mode by case analysis, and repair
+# leaves a constant net alone, so these reach their thousands of pins from one
+# port buffer. They get their electrical repair here with the case analysis
+# lifted, and the constraints are then read again.
+foreach {mode sdc_file} $mode_files {
+  sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corner_names 0]]
+  unset_case_analysis [get_ports [list $scan_enable_port test_mode]]
+}
+repair_design
+source_constraints 0
+estimate_parasitics -placement
+
+# =============================================================================
 # Clock entry
 # =============================================================================
 # Placement repair may treat the clocks as plain nets and buffer them. Such
@@ -133,6 +148,7 @@ set tap_cost_per_um  0.5
 set tap_scene        func_FF
 
 proc clock_arrival_ps {pin_name scene} {
+  sta::worst_slack_cmd max
   set pin [get_pins $pin_name]
   set vertex [lindex [$pin vertices] 0]
   set found {}
@@ -171,6 +187,7 @@ foreach entry $sram_clocks {
   set best_cost 1e30
   # Only nets of the pin's own source, so that no tap lies behind a gate
   foreach driver [clock_buffers_below $source_net 0] {
+    if {[string match sram_clock_tap_* [$driver getName]]} continue
     set net [[$driver findITerm Y] getNet]
     set arrival [clock_arrival_ps [$driver getName]/Y $tap_scene]
     if {$arrival eq ""} continue
@@ -230,8 +247,9 @@ repair_timing \
   -max_buffer_percent 30 \
   -verbose
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
+repair_hold_leftovers $hold_margin -placement
+check_placement -verbose
 
 report_clock_tree cts_repaired
 report_stage_slack cts_repaired

@@ -35,6 +35,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 global_route -start_incremental
 
 set setup_margin 0
@@ -81,8 +82,6 @@ puts "ECO: [dict size $touched] nets rerouted"
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $report_dir/eco_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1

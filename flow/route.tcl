@@ -36,7 +36,7 @@ if {$route_step eq "global"} {
   }
   set_macro_extension 2
 
-  pin_access -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  pin_access
   global_route \
     -congestion_iterations 100 \
     -congestion_report_file $report_dir/congestion.rpt \
@@ -55,15 +55,20 @@ if {$route_step eq "global"} {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
   estimate_parasitics -global_routing
+  global_route -start_incremental
   repair_timing \
     -setup_margin $setup_margin \
     -hold_margin $hold_margin \
     -repair_tns 100 \
     -max_buffer_percent 30 \
     -verbose
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_hold_leftovers $hold_margin -global_routing
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_hold.rpt
 
   estimate_parasitics -global_routing
   check_placement -verbose
@@ -88,9 +93,8 @@ if {![grt::have_routes]} {
   utl::error FLW 910 "the database holds no global routes"
 }
 
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $report_dir/route_drc.rpt \
   -output_maze $report_dir/route_maze.log \
   -droute_end_iter 64 \
@@ -102,8 +106,6 @@ set antenna_rounds 0
 while {[check_antennas -report_file $report_dir/antenna.rpt] && $antenna_rounds < 3} {
   repair_antennas
   detailed_route \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
     -output_drc $report_dir/route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
