@@ -12,20 +12,22 @@ eight copies on a shared configuration ring.
 
 ## Targets and results
 
-Each figure names the run that produced it. The block is not signed off yet:
-the design is placed, and the clock tree, routing and the full sign-off run
-are still open.
+Each figure names the run that produced it. The block is not signed off: the
+design is placed, clock-tree synthesized and globally routed, detailed routing
+and the full sign-off run are still open.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS | 1.0 ns | placed WNS +119.5 ps, TNS 0 (ideal clocks) | runs/r03_placement_closed.rst |
+| Core clock at SS | 1.0 ns | WNS +5.3 ps setup after global routing and repair; +119.5 ps placed with ideal clocks | runs/r04_clock_tree_global_route.rst, runs/r03_placement_closed.rst |
+| Hold at FF | 0 | +9.8 ps after global routing and repair | runs/r04_clock_tree_global_route.rst |
 | Step of 16 iterations | at most 4,300 cycles | 4,066 cycles | bench `test=workload` on RTL |
 | Full-window iteration | at most 264 cycles | 254 (248 records), 262 (256 records) | bench `test=workload`, `test=limits` |
 | Bank conflicts on the workload | 0 | 0 stall cycles | bench `test=workload` |
-| Placed cells | about 51,000 | 46,658 plus 3,332 taps, before clock tree | runs/r03_placement_closed.rst |
+| Placed cells | about 51,000 | 46,658 placed; 62,732 after clock tree and hold repair, plus 3,332 taps | runs/r03_placement_closed.rst, runs/r04_clock_tree_global_route.rst |
 | Outline | 1.4:1 at 48% | 184.120 x 131.520 um, 48.00% | runs/r03_placement_closed.rst |
 | M7 reservation | a third of the tracks | 960 of 2,877 tracks in two channels | runs/r03_placement_closed.rst |
 | SLVT share | at most 25% | 0% | runs/r03_placement_closed.rst |
+| Clock insertion and spread at SS | | 435 ps mean, 71 ps spread on `clk` | runs/r04_clock_tree_global_route.rst |
 | Static IR drop | 2% per rail | not run yet | |
 
 ## Layout of the repository
@@ -64,7 +66,9 @@ rebuild to GDS and sign-off, which takes hours and runs outside CI.
 
 ## Status
 
-Closed: specification, reference model, RTL, testbench on RTL, constraints,
-flow through placement at SS. Open: clock tree, routing, GDS, the full
-sign-off run, hand-off views and RTL freeze. Open sign-off items are listed in
-`signoff/pending`.
+Closed: specification, reference model, RTL, testbench on RTL with mutants
+and coverage, constraints, flow through placement at SS, clock tree and
+global routing scripts. Open: detailed routing to completion, GDS, hand-off
+views, the full sign-off run in both modes, IR drop, the count of hold
+buffers after the clock tree, and RTL freeze. The figures of the SRAM paths
+rest on the typical-only fakeram model and are estimates.
