@@ -69,3 +69,12 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - -
      - -
      - ``r04_clock_tree_global_route.rst``
+   * - 6
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``r05_detailed_route.rst``

@@ -13,8 +13,8 @@ eight copies on a shared configuration ring.
 ## Targets and results
 
 Each figure names the run that produced it. The block is not signed off: the
-design is placed, clock-tree synthesized and globally routed, detailed routing
-and the full sign-off run are still open.
+design is placed, clock-tree synthesized and routed once without violations,
+but GDS, timing after routing and the full sign-off run are still open.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -28,6 +28,7 @@ and the full sign-off run are still open.
 | M7 reservation | a third of the tracks | 960 of 2,877 tracks in two channels | runs/r03_placement_closed.rst |
 | SLVT share | at most 25% | 0% | runs/r03_placement_closed.rst |
 | Clock insertion and spread at SS | | 435 ps mean, 71 ps spread on `clk` | runs/r04_clock_tree_global_route.rst |
+| Detailed routing | no violation | 0 router violations, 0 antenna violations | runs/r05_detailed_route.rst |
 | Static IR drop | 2% per rail | not run yet | |
 
 ## Layout of the repository
