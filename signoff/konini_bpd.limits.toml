@@ -73,3 +73,9 @@ max = 4300
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 264
+
+# fixed outline at RTL freeze: 184.120 x 131.520 um, 1.4:1 at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 24215.0
+max = 24216.0
