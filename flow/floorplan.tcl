@@ -40,28 +40,10 @@ set macro_height [expr {[$macro_master_obj getHeight] / double($dbu)}]
 
 # The rows start one row above the die edge. A VSS rail on the south edge
 # would lose its vias to the straps, which would reach outside the die.
-# The height steps so that the north macros' pins stay on M4 tracks, and the
-# width so that the east macros stay on the site grid, both while flush with
-# the die edge. Of the two heights around the ideal one, the one whose
-# utilization comes closer to the target is taken.
-set core_area    [expr {($cell_area + $macro_area) / $target_utilization}]
-set ideal_height [expr {(sqrt($row_height * $row_height + 4.0 * $core_area / $aspect_ratio) - $row_height) / 2.0 + $row_height}]
-set steps        [expr {floor(($ideal_height - $macro_height) / $macro_grid_y)}]
-set best         {}
-foreach step [list $steps [expr {$steps + 1}]] {
-  set height [expr {$macro_height + $step * $macro_grid_y}]
-  set width  [expr {$macro_width + round(($height * $aspect_ratio - $macro_width) / $macro_grid_x) * $macro_grid_x}]
-  set error  [expr {abs(($cell_area + $macro_area) / ($width * ($height - $row_height)) - $target_utilization)}]
-  if {$best eq "" || $error < [lindex $best 2]} {
-    set best [list $width $height $error]
-  }
-}
-lassign $best die_width die_height
-set utilization  [expr {($cell_area + $macro_area) / ($die_width * ($die_height - $row_height))}]
+set utilization [expr {($cell_area + $macro_area) / ($die_width * ($die_height - $row_height))}]
 
 puts [format "standard cells   %10.2f um2  %d instances" $cell_area [expr {[llength [$block getInsts]] - [llength $macros]}]]
 puts [format "macros           %10.2f um2  %d x %.2f um2" $macro_area [llength $macros] [expr {$macro_area / [llength $macros]}]]
-puts [format "core target      %10.2f um2  at %.0f%%" $core_area [expr {100 * $target_utilization}]]
 puts [format "die              %10.3f x %.3f um  ratio %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "utilization      %10.2f %%" [expr {100 * $utilization}]]
 

@@ -65,7 +65,12 @@ set abc_load_ff        3.898
 # =============================================================================
 # Floorplan
 # =============================================================================
+# Outline frozen at RTL freeze (specification, section 11). It was sized
+# from the synthesized area for 48% utilization at a ratio of 1.4.
+set die_width          184.120
+set die_height         131.520
 set target_utilization 0.48
+set max_utilization    0.52
 set aspect_ratio       1.4
 set site_name          asap7sc7p5t
 set row_height         0.270

@@ -30,13 +30,8 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
-# Utilization is judged where the outline was sized, before scan, buffers
-# and repair added area. The die steps by one M4 pitch in height and two
-# sites in width, which moves utilization by under 0.05 points and the ratio
-# by under 0.1%.
-set utilization_tolerance 0.1
-set ratio_tolerance       0.002
-
+# Utilization is judged where the outline was placed, before scan, buffers
+# and repair added area. The outline is frozen, so a larger netlist raises it.
 # =============================================================================
 # Utilization at the floorplan
 # =============================================================================
@@ -55,8 +50,8 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
-result utilization [expr {abs($utilization - 100.0 * $target_utilization) <= $utilization_tolerance}] \
-  [format "%.2f%% at the floorplan, target %.0f%% within %.1f points" $utilization [expr {100.0 * $target_utilization}] $utilization_tolerance]
+result utilization [expr {$utilization <= 100.0 * $max_utilization}] \
+  [format "%.2f%% at the floorplan, sized for %.0f%%, at most %.0f%%" $utilization [expr {100.0 * $target_utilization}] [expr {100.0 * $max_utilization}]]
 
 # =============================================================================
 # Placed design
@@ -69,11 +64,12 @@ set die   [$block getDieArea]
 set width  [microns [$die dx]]
 set height [microns [$die dy]]
 
-# Outline
+# Outline, equal to the frozen one to the database unit
 set ratio [expr {$width / $height}]
 set core  [$block getCoreArea]
-result outline [expr {abs($ratio / $aspect_ratio - 1.0) <= $ratio_tolerance && [$die xMin] == 0 && [$die yMin] == 0}] \
-  [format "%.3f x %.3f um, ratio %.4f, target %.1f within %.1f%%" $width $height $ratio $aspect_ratio [expr {100 * $ratio_tolerance}]]
+set frozen [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == round($die_width * $dbu) && [$die yMax] == round($die_height * $dbu)}]
+result outline $frozen \
+  [format "%.3f x %.3f um (%.1f um2), ratio %.4f, frozen %.3f x %.3f um" $width $height [expr {$width * $height}] $ratio $die_width $die_height]
 
 # =============================================================================
 # Macro pairs

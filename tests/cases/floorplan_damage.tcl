@@ -70,4 +70,8 @@ foreach cell [$block getInsts] {
   }
 }
 
+# The outline 0.108 um wider than the frozen one
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 108}] [$die yMax]]
+puts "widened the die"
+
 write_db $::env(DAMAGED)
