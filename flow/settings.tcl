@@ -115,12 +115,17 @@ set supply_pin_layer   M9
 # so the SRAMs below them are fed sideways on M6 from the nearest M7 straps:
 # M6 runs at half the M5 pitch for that. At 5.4 um the routed block dropped
 # 2.3% on VDD and 2.6% on VSS at the north SRAMs' clock taps.
+#
+# The SRAMs draw most of the worst drop, and it reaches them on M7 from the
+# M8 crossings beside the channels. M8 carries no signal, so it runs at half
+# the M9 pitch, which halves that M7 run and puts a crossing within 8 um of
+# the north edge.
 # layer  width  spacing  pitch  offset
 set grid_straps {
   M5     0.120  0.072    5.400  0.300
   M6     0.288  0.096    2.700  0.513
   M7     0.544  0.544   10.800  2.000
-  M8     1.600  1.600   21.600  4.000
+  M8     1.600  1.600   10.800  4.000
   M9     1.600  1.600   21.600  4.000
 }
 

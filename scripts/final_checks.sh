@@ -76,5 +76,10 @@ must_fail m7_reservation m7_channels_bad "FAIL m7_channel_wires" \
 grep -q "FAIL lef_channels" "$out/m7_channels_bad.log" \
   || { failed=$((failed + 1)); echo "FAIL  m7_reservation  m7_channels_bad: no lef_channels failure" | tee -a "$summary"; }
 
+# Static IR drop maps of sign-off's solve, a report for the run record
+step ir_map ir_map python3 scripts/ir_map.py build/signoff/konini_bpd/ir --def "$flow/6_final.def" \
+  --lef "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef" --out "$out/ir_map"
+must_fail ir_map ir_map_bad "fields" python3 scripts/ir_map.py tests/cases/ir_map_bad --nets VDD --out "$out/ir_map_bad"
+
 echo "final checks: $(grep -c '^PASS' "$summary") passed, $failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]
