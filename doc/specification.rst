@@ -513,6 +513,20 @@ mutants, equivalence, crossings and structure checks pass on it, and run 8
 gave SIGNOFF PASS.
 
 The die is 184.120 x 131.520 um (24,215.5 um2), which the synthesized netlist
-gives at 48% starting utilization and a 1.4:1 outline. After the freeze an
+gives at 48% starting utilization and a 1.4:1 outline. The outline is now
+fixed, so the flow takes it as given and reports the utilization that results
+from the netlist. After the freeze an
 RTL change needs a reason from a report, a review or a failing test, and the
 change names that reason in ``doc/design_review.rst`` or in a run record.
+
+The back end works to the design margins below, which lie inside the limits
+of section 9. The constraints' uncertainty and OCV stay as they are, and a
+design margin that is missed is reported, not waived.
+
+======================================  ==========  ==========
+Figure                                  Limit       Margin aim
+======================================  ==========  ==========
+Worst setup slack, SS, both modes       0 ps        +20 ps
+Worst hold slack, FF, both modes        0 ps        +10 ps
+Static IR drop, each rail               2.0%        1.8%
+======================================  ==========  ==========

@@ -220,38 +220,136 @@ proc report_flavours {stage} {
     [dict get $counts LVT] [dict get $counts SLVT] [dict get $counts RVT]]
 }
 
+# Hold buffers, and those on a path with less than 50 ps of setup slack
+proc report_hold_buffers {stage} {
+  set total 0
+  set critical 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    incr total
+    set output [get_pins -quiet [$inst getName]/Y]
+    if {![llength $output]} continue
+    set slack [get_property $output slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < 50.0} {
+      incr critical
+    }
+  }
+  puts [format "HOLDBUF %-10s buffers %5d on paths under 50 ps of setup slack %4d" $stage $total $critical]
+}
+
 # =============================================================================
-# Hold leftovers
+# Hold repair
 # =============================================================================
-# repair_timing can stall on a few hold endpoints that have ample setup slack
-# (RSZ-0064), mostly scan inputs between registers under different clock
-# gates. Each such pin gets a buffer of its own in front of it, a round at a
-# time, until it clears the margin. The endpoints are listed before any edit,
-# because an edit leaves the found paths stale.
-proc repair_hold_leftovers {margin parasitics} {
-  set buffer [lindex $::min_buffer 0]
+# Hold repair at the short path's own end. A buffer goes in front of one
+# load pin only, so that a scan hop or a short path is delayed and the other
+# loads of its driver are not. The resizer's own hold repair buffers a driver
+# for all of its failing loads and judges setup by the best of them, which put
+# hold buffers on the most critical setup paths. The pin that takes the
+# buffer is the endpoint, or the nearest pin back along the short path that
+# has the setup slack to spare. Delays are FF at about 1.5 fF for the choice,
+# and a pessimistic SS cost for the setup check (ps).
+set hold_delay_cells {
+  HB1xp67_ASAP7_75t_L 13 40
+  HB2xp67_ASAP7_75t_L 19 55
+  HB3xp67_ASAP7_75t_L 26 70
+  HB4xp67_ASAP7_75t_L 33 90
+}
+
+# The smallest delay cell that covers the need and whose setup cost the pin
+# can spare, or the largest it can spare. A pin with far more setup slack
+# than that, such as a scan input, takes 10 ps over the need, so that the
+# estimates of later stages do not bring it back for a second cell.
+proc hold_delay_cell {need spare} {
+  set target [expr {$spare > 200.0 ? $need + 10.0 : $need}]
+  set fitting ""
+  foreach {cell delay cost} $::hold_delay_cells {
+    if {$cost > $spare} break
+    set fitting $cell
+    if {$delay >= $target} {
+      return $cell
+    }
+  }
+  return $fitting
+}
+
+proc repair_hold_at_loads {hold_margin setup_margin parasitics} {
   set added 0
-  set endpoints {}
-  for {set round 0} {$round < 6} {incr round} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+  set missed {}
+  for {set round 0} {$round < 8} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
       set pin [get_property $path endpoint]
       if {[$pin is_top_level_port]} continue
-      lappend pins [get_full_name $pin]
+      lappend ends [get_full_name $pin] [get_property $path slack]
     }
-    if {![llength $pins]} break
-    foreach name [lsort -unique $pins] {
-      dict set endpoints $name 1
-      set pin [get_pins $name]
-      set db_pin [sta::sta_to_db_pin $pin]
-      lassign [$db_pin getAvgXY] found x y
-      insert_buffer -load_pins $pin -buffer_cell $buffer \
-        -buffer_name hold_leftover -net_name hold_leftover \
+    if {![llength $ends]} break
+
+    set loads {}
+    set chosen_pins {}
+    set missed {}
+    foreach {end slack} $ends {
+      set need [expr {$hold_margin - $slack}]
+      set pin [get_pins $end]
+      set chosen ""
+      for {set depth 0} {$depth < 8} {incr depth} {
+        set setup [get_property $pin slack_max]
+        set spare [expr {$setup eq "" || $setup eq "INF" ? 1e30 : $setup - $setup_margin}]
+        set cell [hold_delay_cell $need $spare]
+        if {$cell ne ""} {
+          set chosen [get_full_name $pin]
+          break
+        }
+
+        # One step back, through the input with the least hold slack
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set inst [get_cells -of_objects $driver]
+        if {[regexp {^(SDF|DFF|ICG|DLL|fakeram)} [get_name [$inst cell]]]} break
+        set pin {}
+        set least 1e30
+        foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+          set input_slack [get_property $input slack_min]
+          if {$input_slack ne "" && $input_slack ne "INF" && $input_slack < $least} {
+            set least $input_slack
+            set pin $input
+          }
+        }
+        if {$pin eq ""} break
+      }
+      if {$chosen eq ""} {
+        lappend missed $end
+      } elseif {![dict exists $chosen_pins $chosen]} {
+        dict set chosen_pins $chosen 1
+        dict lappend loads [list [get_full_name [get_nets -of_objects [get_pins $chosen]]] $cell] $chosen
+      }
+    }
+    if {![dict size $loads]} break
+
+    # On global routes, each insertion would route again at once. The routes
+    # catch up once a round instead, on placement estimates meanwhile.
+    if {$parasitics eq "-global_routing"} {
+      global_route -start_incremental
+      estimate_parasitics -placement
+    }
+
+    # Pins of one net that take the same delay share a buffer
+    dict for {key names} $loads {
+      set cell [lindex $key 1]
+      set pins [get_pins $names]
+      lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
+      insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name hold_load -net_name hold_load \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       incr added
     }
     detailed_placement
+    if {$parasitics eq "-global_routing"} {
+      global_route -end_incremental
+    }
     estimate_parasitics $parasitics
+    puts [format "HOLD: round %d, %d endpoints within %.0f ps, %d buffers, %d without setup to spare" \
+      $round [expr {[llength $ends] / 2}] $hold_margin [dict size $loads] [llength $missed]]
   }
-  puts "HOLD: $added buffers placed in front of [dict size $endpoints] endpoints left after repair"
+  puts "HOLD: $added buffers in front of single loads, [llength $missed] endpoints left: [lrange $missed 0 9]"
 }

@@ -234,26 +234,27 @@ write_db $work_dir/4_1_tree.odb
 # =============================================================================
 # Post-tree repair
 # =============================================================================
-# Both corners are loaded, so one pass fixes setup at SS and hold at FF. The
-# hold margin covers the gap between placement estimates and extraction.
-set setup_margin 10
-set hold_margin  10
+# Both corners are loaded, so setup is repaired at SS and hold at FF. The
+# setup margin covers what global routing and extraction took from run 8's
+# slack. Hold buffers keep clear of paths within that margin.
+set setup_margin 30
+set hold_margin  15
 
 repair_design
-repair_timing \
+repair_timing -setup \
   -setup_margin $setup_margin \
-  -hold_margin $hold_margin \
   -repair_tns 100 \
   -max_buffer_percent 30 \
   -verbose
 detailed_placement
 estimate_parasitics -placement
-repair_hold_leftovers $hold_margin -placement
+repair_hold_at_loads $hold_margin $setup_margin -placement
 check_placement -verbose
 
 report_clock_tree cts_repaired
 report_stage_slack cts_repaired
 report_flavours cts
+report_hold_buffers cts
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/cts_hold.rpt
 report_design_area

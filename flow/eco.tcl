@@ -63,10 +63,11 @@ report_flavours eco_round_$round
 # =============================================================================
 # Settings
 # =============================================================================
-# Margins in ps over the extracted timing of this session. The SLVT share
-# stays well under the 25% limit of the specification.
-set setup_margin     3.0
-set hold_margin      2.0
+# Margins in ps over the extracted timing of this session, equal to the
+# design margins of the specification (section 11). The SLVT share stays well
+# under the 25% limit of the specification.
+set setup_margin     20.0
+set hold_margin      10.0
 set hold_setup_spare 40.0
 set slvt_ceiling     0.15
 

@@ -87,6 +87,7 @@ foreach scene $scene_names {
 report_clock_tree final
 report_stage_slack final
 report_flavours final
+report_hold_buffers final
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt

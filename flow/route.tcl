@@ -45,9 +45,10 @@ if {$route_step eq "global"} {
   estimate_parasitics -global_routing
   report_stage_slack grt
 
-  # Repair on routed wire estimates
-  set setup_margin 5
-  set hold_margin  12
+  # Repair on routed wire estimates. Extraction took about 8 ps of hold
+  # slack from these estimates in run 8, and setup came out close to them.
+  set setup_margin 30
+  set hold_margin  20
 
   repair_design
   global_route -start_incremental
@@ -56,9 +57,8 @@ if {$route_step eq "global"} {
 
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_timing \
+  repair_timing -setup \
     -setup_margin $setup_margin \
-    -hold_margin $hold_margin \
     -repair_tns 100 \
     -max_buffer_percent 30 \
     -verbose
@@ -66,15 +66,14 @@ if {$route_step eq "global"} {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
   estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_hold_leftovers $hold_margin -global_routing
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_hold.rpt
+  repair_hold_at_loads $hold_margin $setup_margin -global_routing
 
   estimate_parasitics -global_routing
   check_placement -verbose
   report_clock_tree grt
   report_stage_slack grt_repaired
   report_flavours grt
+  report_hold_buffers grt
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/grt_setup.rpt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/grt_hold.rpt
   report_wire_length -global_route -summary
