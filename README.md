@@ -12,9 +12,9 @@ eight copies on a shared configuration ring.
 
 ## Targets and results
 
-The block is signed off: run 8, `make signoff` in a clean clone of the
-repository (its first invocation built synthesis through detailed routing,
-and runs 7 and 8 went on from the routed database), gave SIGNOFF PASS for `konini_bpd` in both modes (`func`, `shift`) at SS and
+The block is signed off: run 8, `make signoff` at commit 7a78ce3 in a clean
+clone of the repository (its first invocation built synthesis through
+detailed routing, and runs 7 and 8 went on from the routed database), gave SIGNOFF PASS for `konini_bpd` in both modes (`func`, `shift`) at SS and
 FF, and every own check passed (runs/r07_full_signoff.rst). Each figure below
 names the run that produced it.
 
@@ -26,7 +26,7 @@ names the run that produced it.
 | Step of 16 iterations | at most 4,300 cycles | 4,066 cycles | bench `test=workload` |
 | Full-window iteration | at most 264 cycles | 254 (248 records), 262 (256 records) | bench `test=workload`, `test=limits` |
 | Bank conflicts on the workload | 0 | 0 stall cycles | bench `test=workload` |
-| Placed cells | about 51,000 | 55,821 with 733 hold buffers from repair after the tree; 44,596 at synthesis | run 8 |
+| Placed cells | about 51,000 | 55,821 with 7,143 hold buffers (6,313 after the tree, 830 after global routing); 44,596 at synthesis | run 8, scripts/hold_buffers.tcl |
 | Outline | 1.4:1 at 48% | 184.120 x 131.520 um, 48.00% at the floorplan | run 8, own check |
 | M7 reservation | a third of the tracks | 960 of 2,877 tracks in two channels, no wire, strap or LEF shape in them | run 8, own check |
 | Layers | M1 to M7, M8 and M9 power | signals on M2 to M7, supply pins on M9 | run 8 |
@@ -91,7 +91,13 @@ slew check; sign-off judges clock slews against Liberty.
 
 ## Status
 
-Signed off (run 8). The RTL is frozen, with the die of 184.120 x 131.520 um
+Signed off (run 8, commit 7a78ce3). The figures above are run 8's. These
+flow changes have landed since and have not yet had a full run: the outline
+taken from `flow/settings.tcl` and held by the floorplan check, M8 straps at
+10.8 um for the IR drop at the north SRAMs, hold repair in front of single
+loads, and repair margins aimed at +20 ps setup and +10 ps hold
+(doc/specification.rst, section 11). The locked limits now hold the outline
+as a goal on `die_area_um2`; run 8 predates it. The RTL is frozen, with the die of 184.120 x 131.520 um
 that 48% starting utilization gives (doc/specification.rst, section 11).
 `signoff/pending` holds no row, since nothing fails. Weak points that stand:
 the IR drop is 0.03 points under its limit; setup and hold margins are a few
