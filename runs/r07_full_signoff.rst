@@ -28,8 +28,11 @@ Changes from run 6, each for a cause seen in a report:
 - Hold repair after the tree may use the kit's hold buffers HB1xp67 to
   HB4xp67. The trial on the placed database of run 6 had inserted 11,405
   BUFx2 for 6,755 endpoints, most of them scan inputs fed straight from the
-  previous flop's QN. This run inserted 733 hold buffers, and the block has
-  55,821 placed cells against 62,732 before.
+  previous flop's QN. The resizer's last message after the tree reported
+  733 hold buffers, but the final database holds 7,143 (6,313 from the tree
+  stage and 830 from global routing, counted later by
+  ``scripts/hold_buffers.tcl``). The block has 55,821 placed cells against
+  62,732 before.
 - M6 straps at 2.7 um in place of 5.4 um. The routed block of run 6 dropped
   2.34% on VDD and 2.59% on VSS at the north SRAMs, where the M7 channels keep
   M8 from reaching down, so their current flows sideways on M6.
