@@ -97,24 +97,77 @@ slews against Liberty.
 3 Mutants
 =========
 
-``signoff`` draws the mutants. With seed 1 the bench caught 29 of 30 and 18 of
-20 in control logic, and with seed 2 28 of 30 and 20 of 20. The survivors
-below change no behaviour that the specification defines at the ports.
+``signoff`` draws the mutants. The counts below are from the runs
+``build/mutwork-signoff`` (seed 1) and ``build/mutwork-signoff-s2`` (seed 2),
+both with ``--only lock,design,bench,mutants``. Survivors are named by their
+number in ``mutants/mutants.csv``.
 
-- ``bpd_conflict_detector.v`` line 175, ``g1_first_q`` not cleared by reset or
-  disable. The register clears one cycle later anyway, and its only effect is
-  one extra load of G2 slot registers that every group reloads before use.
-- ``bpd_ring_bridge.v`` lines 133 and 134, ``req_seen_q`` stuck at 0 or its
-  reset inverted. The core then serves a request again in every cycle while the
-  synchronized request is high. Every command gives the same result when
-  repeated, and a repeated register read still samples within the window that
-  the interface allows.
-- ``bpd_ring_node.v`` line 147, one delay-line stage without reset. The reset
-  synchronizer holds the reset for at least two ring edges, and the stage then
-  takes the cleared value of the stage before it.
-- ``bpd_weight_output.v`` line 154, entry 2 shift. The stall request keeps the
-  three-entry buffer from receiving a beat while full, so the shift never acts
-  at ``LANES = 4``.
+====  ===========  =============  ==================
+Seed  All modules  Control logic  Survivors
+====  ===========  =============  ==================
+1     29 of 30     18 of 20       numbers 20, 97, 99
+2     28 of 30     20 of 20       numbers 4, 27
+====  ===========  =============  ==================
+
+No bench check kills a survivor, because none of them changes what the
+specification defines at the ports. The survivors and the evidence for each
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Mutant
+     - Effect
+     - Evidence
+   * - ``bpd_conflict_detector.v`` line 175, ``g1_first_q`` not cleared by
+       reset or disable (20)
+     - The flag stays set for one cycle after the clearing edge, since the
+       stage valid and the stall registers clear on that edge. It gates only
+       the G2 slot registers of the lanes. After a disable they take one
+       extra load, which the first group after the next enable overwrites.
+       A core reset that follows moves it into C1 data registers whose valid
+       bit is clear, and the weight output, the store and the scatter
+       crossbar use lane data only under those valid bits.
+     - ``tests/cases/proofs/g1_first_reload.sby`` proves, for the detector
+       and a lane, that a free flag in the cycle after a clearing edge
+       changes no valid bit of the lane and no data while valid. The stall
+       registers are free apart from their clear, and both lanes start from
+       zeros. Its task ``any_cycle`` frees the flag in every cycle and fails.
+   * - ``bpd_ring_bridge.v`` lines 133 and 134, ``req_seen_q`` stuck at 0
+       (97) or its reset inverted (27)
+     - The core serves the request again in every cycle while the
+       synchronized request is high. A repeated write sets the same value,
+       a repeated store writes the same record and ``ENABLE`` rises once. A
+       register read returns the value of the last serve before the ring
+       half takes the result instead of the first, later within the same
+       transfer.
+     - Survivor. The interface lets a transfer complete up to 8 ``ring_clk``
+       cycles after the packet ends and does not say in which cycle of that
+       window a read samples, so no port check can tell the two apart. A
+       test needs that cycle to be specified.
+   * - ``bpd_ring_node.v`` line 147, one delay-line stage without reset
+       (99)
+     - In reset the stage takes the stage before it, which is clear from the
+       first reset edge, so it is clear from the second. A one-edge reset
+       would leave one valid byte in the line.
+     - ``tests/cases/proofs/reset_length.sby`` proves that in functional
+       mode the synchronized reset lasts at least two clock edges, for any
+       timing of the reset pin. Its task ``bypass`` lets test mode drive the
+       reset from the pin and fails.
+   * - ``bpd_weight_output.v`` line 154, entry 2 shift (4)
+     - The stall request keeps the three-entry buffer from receiving a beat
+       while full, so the shift never acts at ``LANES = 4``.
+     - Survivor, no proof.
+
+The proofs are run from the root with ``sby -f FILE -d build/proofs/NAME
+TASK``, where each failing task is expected to fail. They use the cell models
+of ``tests/models/asap7_cells.v``. They are not part of CI, since the first
+takes about 9 minutes, and ``make signoff`` runs both files through
+``scripts/final_checks.sh`` under the key ``mutant_proofs``. In the runs under
+``build/mutwork/proofs`` the task ``after_clear`` passed in about 8 minutes and
+``functional`` in under a second, and ``any_cycle`` and ``bypass`` failed as
+expected, at steps 8 and 13.
 
 4 Not covered
 =============

@@ -76,6 +76,11 @@ must_fail m7_reservation m7_channels_bad "FAIL m7_channel_wires" \
 grep -q "FAIL lef_channels" "$out/m7_channels_bad.log" \
   || { failed=$((failed + 1)); echo "FAIL  m7_reservation  m7_channels_bad: no lef_channels failure" | tee -a "$summary"; }
 
+# Proofs for mutant survivors that change no port; each file's failing task
+# is expected to fail, which sby counts as passed
+step mutant_proofs reset_length sby -f tests/cases/proofs/reset_length.sby --prefix "$out/proofs/reset_length"
+step mutant_proofs g1_first_reload sby -f tests/cases/proofs/g1_first_reload.sby --prefix "$out/proofs/g1_first_reload"
+
 # Static IR drop maps of sign-off's solve, a report for the run record
 step ir_map ir_map python3 scripts/ir_map.py build/signoff/konini_bpd/ir --def "$flow/6_final.def" \
   --lef "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef" --out "$out/ir_map"
