@@ -12,15 +12,21 @@ Konini-BPD integration notes
 
 Konini-BPD is delivered as one flat hard macro named ``konini_bpd``. The
 controller places eight copies, one per logical patch, and chains their
-configuration rings. The ports, registers and packets are defined in the
-interface specification, and the timing budgets at the ports in the locked
-limits of ``signoff/konini_bpd.limits.toml``.
+configuration rings. The ports, registers and ring packets are defined in the
+interface specification, and the port budgets in the locked limits of
+``signoff/konini_bpd.limits.toml``.
+
+Every figure below names the run that produced it. Run 8 is the signed-off
+run (SIGNOFF PASS, ``runs/r07_full_signoff.rst``). Run 9 changes the power
+grid (M8 straps at 10.8 um in place of 21.6 um) and the hold repair. Its
+figures go where a table has a row for run 9, and section 11 gives the
+source of each figure and the command that measures it on a new build.
 
 2 Views
 =======
 
-The hand-off views are built by ``make views`` from the final database. They
-are listed below.
+The hand-off views are built by ``make views`` from the final database into
+``build/flow/views/``. They are listed below.
 
 ===========================  ===================================================
 View                         Use
@@ -31,40 +37,404 @@ LEF                          abstract with pins, obstructions and the two free
 Liberty, SS and FF           timing models, each written in a session of its
                              own from an SDC without ``set_driving_cell``
 netlist                      final Verilog netlist with scan chains
-SPEF                         parasitics at each corner
+SPEF                         parasitics of the final database
 SDC                          ``constraints/func.sdc`` and ``constraints/shift.sdc``
 ===========================  ===================================================
 
-The SRAM timing rests on the typical-only fakeram Liberty with a 10% derate,
-so every figure that passes through a macro is an estimate.
+3 Outline and pins
+==================
 
-3 Outline, pins and layers
-==========================
+3.1 Outline
+-----------
 
-The outline of the placed run is 184.120 x 131.520 um (1.400:1, 48.00%
-starting utilization, run 4 in ``runs/``). The syndrome pins are on the west
-edge and the weight pins on the east edge, on M4 or M6. The clocks, resets,
-ring, scan and test pins are on the south edge on M5.
+The LEF gives the block as ``CLASS BLOCK`` with ``SIZE 184.12 BY 131.52``
+(24,215.5 um2, ratio 1.400) and its origin at the lower left corner. The
+outline is frozen, so it is the same in every run from run 8 on. All
+coordinates in these notes are in um from that origin, with the block in R0.
 
-The block routes signals on M1 to M7. Two full-height M7 channels, each a sixth
-of the die width, lie over the macro-pair columns and hold no wire or strap of
-the block, so the controller's readout buses can cross the engine array there.
-M8 and M9 carry power only, and the supply pins ``VDD`` and ``VSS`` are on M9.
+3.2 Signal pins
+---------------
 
-4 Clocks and resets
-===================
+Every signal pin is a 0.024 x 0.084 um shape on the die edge. Pins sit on a
+0.096 um pitch along the edge. The pin placer does not keep the bits of a
+bus in index order, so the top takes the position of each bit from the LEF.
+The pins of run 8's LEF are listed below by edge and layer. The range is the
+span of the pin shapes along the edge.
 
-``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) are asynchronous and both enter
-on the south edge. Both clocks must run while a reset is asserted, and each
-reset must be held for at least 100 ns. The ring of the eight engines is wired
-``ring_out`` to the next ``ring_in``, with the host closing the loop. An
-engine serves the request whose hop count is zero on arrival, so the host
-addresses engine ``h`` with ``HOP = h``.
+======================================  ======  ======  =====  ========================
+Ports                                   Dir     Edge    Layer  Range (run 8)
+======================================  ======  ======  =====  ========================
+``syn_data[31:0]``                      in      west    M4     y 64.224 to 67.416
+``syn_valid``                           in      west    M4     y 67.200 to 67.224
+``syn_ready``                           out     west    M4     y 66.432 to 66.456
+``wt_data[55:42]``, ``wt_data[39:0]``   out     east    M4     y 63.360 to 68.856
+``wt_data[41:40]``                      out     east    M4     y 44.064 to 44.184
+``wt_valid``                            out     east    M4     y 67.200 to 67.224
+``wt_ready``                            in      east    M4     y 67.968 to 67.992
+``clk``                                 in      south   M5     x 47.520 to 47.544
+``scan_in[16:0]``                       in      south   M5     x 47.616 to 49.176
+``ring_clk``                            in      south   M5     x 49.248 to 49.272
+``rst_n``                               in      south   M5     x 90.816 to 90.840
+``ring_rst_n``                          in      south   M5     x 91.008 to 91.032
+``ring_in_data[7:0]``                   in      south   M5     x 91.584 to 93.336
+``ring_in_valid``                       in      south   M5     x 92.352 to 92.376
+``ring_out_data[7:0]``                  out     south   M5     x 91.104 to 94.008
+``ring_out_valid``                      out     south   M5     x 93.504 to 93.528
+``scan_en``                             in      south   M5     x 92.640 to 92.664
+``test_mode``                           in      south   M5     x 93.600 to 93.624
+``scan_out[16:0]``                      out     south   M5     x 90.432 to 94.104
+======================================  ======  ======  =====  ========================
 
-5 Test
+The specification allows M4 or M6 on the west and east edges. Run 8 uses M4
+alone. ``wt_data[41:40]`` are tied low inside the block, because they are the
+low bits of the base index (interface specification, section 3), and they
+sit apart from the rest of the bus. The north edge has no pin.
+
+3.3 Layers
+----------
+
+The block routes signals on M2 to M7 and has no signal wire on M1, M8 or M9
+(run 8: 453 um of signal wire on M7). M8 and M9 carry the supply grid alone.
+The LEF gives the block's own shapes on M1 to M9 as obstructions, and has
+none in the two M7 channels of section 4.
+
+4 M7 channels
+=============
+
+Two full-height M7 channels are left to the top for the readout buses that
+cross the engine array. ``flow/floorplan.tcl`` derives them from the M7
+tracks (x = 0.016 + 0.064 k um, k = 0 to 2,876). Each channel holds
+ceil(2,877 / 6) = 480 tracks, centred over one macro-pair column (22.724 um
+from the west edge and from the east edge), and its edges lie half a track
+outside its first and last track. The two channels are listed below.
+
+========  ====================  ====================  ==============  ======
+Channel   x (um)                Track centres (um)    Track index k   Tracks
+========  ====================  ====================  ==============  ======
+west      7.344 to 38.064       7.376 to 38.032       115 to 594      480
+east      146.032 to 176.752    146.064 to 176.720    2282 to 2761    480
+========  ====================  ====================  ==============  ======
+
+Both channels run from y = 0 to 131.520 and hold 960 of the 2,877 M7 tracks
+(33.4%). In the DEF of run 8 they are M7 routing blockages. The views remove
+those blockages before the abstract is written, and the LEF of run 8 has no
+M7 shape in either channel. Outside the channels the block's M7 straps (10.8
+um pitch) and signal wires are LEF obstructions. The block's M8 and M9 supply
+straps cross the channels above M7. The flow settings of run 9 keep the
+channel rules and the M7 straps.
+
+5 Power
+=======
+
+5.1 Supply pins
+---------------
+
+The block is fed from above alone. Its only supply pins are nine ``VDD`` and
+nine ``VSS`` stripes on M9, each 1.6 um wide and running from y = 0.261 to
+131.499. Their positions in run 8's LEF are listed below (left edge of each
+stripe).
+
+=========  =============================================================  =========
+Net        x of the left edge (um)                                        Pitch
+=========  =============================================================  =========
+``VSS``    3.2, 24.8, 46.4, 68.0, 89.6, 111.2, 132.8, 154.4, 176.0        21.6 um
+``VDD``    6.4, 28.0, 49.6, 71.2, 92.8, 114.4, 136.0, 157.6, 179.2        21.6 um
+=========  =============================================================  =========
+
+A mirrored copy (MY) has its stripes at 184.12 um less their right edges.
+Its ``VDD`` stripes then lie 0.12 um east of the places where a copy in R0
+has ``VSS``, and the reverse.
+
+5.2 Grid of the block
+---------------------
+
+The straps of the block's grid are listed below, from ``flow/settings.tcl``.
+M5 and M7 run north to south, M6 and M8 east to west, and M9 north to south.
+
+=====  ========  =========  ===================  ===================
+Layer  Width     Spacing    Pitch, run 8         Pitch, run 9
+=====  ========  =========  ===================  ===================
+M5     0.120 um  0.072 um   5.4 um               5.4 um
+M6     0.288 um  0.096 um   2.7 um               2.7 um
+M7     0.544 um  0.544 um   10.8 um              10.8 um
+M8     1.600 um  1.600 um   21.6 um              10.8 um
+M9     1.600 um  1.600 um   21.6 um              21.6 um
+=====  ========  =========  ===================  ===================
+
+In run 8 the M8 straps lie in six ``VSS`` and ``VDD`` pairs across the whole
+width, each pair 4.8 um tall, from y = 3.47 + 21.6 k to 8.27 + 21.6 k um (k =
+0 to 5). Run 9 halves the M8 pitch, so its LEF has twice as many M8
+straps. Its M9 straps keep the settings of run 8, so its M9 pins are
+expected at the positions of section 5.1. They must be confirmed in the LEF
+of run 9.
+
+5.3 Connection to the top grid
+------------------------------
+
+The top must connect as follows.
+
+- A top ``VDD`` or ``VSS`` strap on M9 lies on each of the 18 pin stripes
+  along its full length, with the stripe's net. Over the block the top's M9
+  therefore has the block's 21.6 um pitch and offsets.
+- The block has no supply pin on M8, so the top's M8 takes no current into
+  the block. It stops at the outline, or keeps the LEF spacing to the block's
+  M8 straps where it crosses.
+
+The static IR drop of section 5.4 was solved with an ideal supply over every
+M9 pin shape. Any drop of the top's grid down to the pins adds to it.
+
+5.4 Static IR drop
+------------------
+
+The limit is 2% per rail (14 mV at TT), with the specification's estimate of
+4 mW per SRAM at full access. Because the drops of the block and the top add,
+the top's grid may spend at the block's pins only what the block leaves of
+the 2%. In run 8 the block uses 93.9% of the limit on ``VDD`` and 98.5% on
+``VSS``. The figures of the sign-off command are listed below.
+
+=====  ===================  =================  =================  ====================
+Run    Power grid           ``VDD`` drop       ``VSS`` drop       Left to the top
+=====  ===================  =================  =================  ====================
+8      M8 at 21.6 um        1.88% (13.15 mV)   1.97% (13.79 mV)   0.12 and 0.03 points
+                                                                  (0.85 and 0.21 mV)
+9      M8 at 10.8 um        not yet measured   not yet measured   not yet measured
+=====  ===================  =================  =================  ====================
+
+In run 8 the worst drop on ``VDD`` is at ``sram_clock_tap_3`` (157.788,
+131.22) and on ``VSS`` at ``sram_clock_tap_1`` (26.298, 131.49). Both lie at
+the north edge under the M7 channels, where the north SRAM pairs draw their
+current. Every figure in this table is an estimate (section 10).
+
+6 Clocks
+========
+
+6.1 Clock ports
+---------------
+
+The two clocks are listed below. They are asynchronous in every mode and
+both enter on the south edge.
+
+==============  ==========  ==========  ===================================
+Clock           func        shift       Domain
+==============  ==========  ==========  ===================================
+``clk``         1.0 ns      10 ns       core pipeline, intake, output
+``ring_clk``    10 ns       10 ns       ring node and ring half of the bridge
+==============  ==========  ==========  ===================================
+
+The port budgets of the constraints are taken from the register nearest the
+clock's mean arrival, not from the clock port. The Liberty views carry the
+block's insertion in their port arcs, so the top times the ports with them.
+
+6.2 Insertion delay and skew at the port registers
+--------------------------------------------------
+
+Port registers are of two kinds. An input-port register has its D or SI
+input reached from an input port through combinational logic alone. An
+output-port register drives an output port through combinational logic
+alone. A register can be of both kinds. The reset ports reach only their
+synchronizers' asynchronous pins in func mode, and ``scan_en`` and
+``test_mode`` are held low there, so none of them adds a register.
+
+The insertion delay is the arrival of the clock's active edge at the
+register's clock pin, measured from the block's clock port. It is the mean
+of the early and late arrival, as in the constraints' port budgets. Skew is
+the largest less the smallest insertion delay of the group, and the group
+``all`` is the union of the other two. The figures were
+measured in func mode with propagated clocks and the extracted parasitics of
+run 8, by ``scripts/port_clocks.tcl``, and are listed below.
+
+============  ======  =========  =====================================  =====================================
+Clock         Group   Registers  SS: min, mean, max, skew (ps)          FF: min, mean, max, skew (ps)
+============  ======  =========  =====================================  =====================================
+``clk``       input   222        354.1, 382.4, 411.3, 57.2              209.6, 230.8, 254.2, 44.6
+``clk``       output  73         372.7, 389.2, 423.7, 51.0              222.6, 236.3, 259.7, 37.1
+``clk``       all     239        354.1, 383.7, 423.7, 69.7              209.6, 231.9, 259.7, 50.0
+``ring_clk``  input   122        116.0, 120.8, 124.0, 8.0               71.1, 75.0, 77.5, 6.4
+``ring_clk``  output  11         115.5, 117.1, 122.8, 7.3               70.6, 72.2, 76.5, 5.9
+``ring_clk``  all     132        115.5, 120.4, 124.0, 8.5               70.6, 74.8, 77.5, 6.9
+============  ======  =========  =====================================  =====================================
+
+The same figures of run 8 by port are listed below.
+
+============  ==================  ======  =========  ======================  ======================
+Clock         Port                Group   Registers  SS: min to max (ps)     FF: min to max (ps)
+============  ==================  ======  =========  ======================  ======================
+``clk``       ``syn_data``        input   57         354.1 to 410.1          209.6 to 254.2
+``clk``       ``syn_valid``       input   17         406.2 to 410.1          250.1 to 254.2
+``clk``       ``wt_ready``        input   141        372.7 to 411.3          222.6 to 253.4
+``clk``       ``scan_in[15:0]``   input   16         378.1 to 410.2          231.3 to 252.1
+``clk``       ``syn_ready``       output  2          408.0 to 410.8          252.4 to 255.6
+``clk``       ``wt_data``         output  54         372.7 to 411.3          222.6 to 253.4
+``clk``       ``wt_valid``        output  2          405.8 to 410.8          248.9 to 255.6
+``clk``       ``scan_out[15:0]``  output  16         377.9 to 423.7          230.8 to 259.7
+``ring_clk``  ``ring_in_data``    input   29         117.5 to 123.7          72.9 to 77.5
+``ring_clk``  ``ring_in_valid``   input   114        116.0 to 124.0          71.1 to 77.5
+``ring_clk``  ``scan_in[16]``     input   1          120.5                   75.6
+``ring_clk``  ``ring_out_data``   output  8          115.5 to 118.1          70.6 to 73.3
+``ring_clk``  ``ring_out_valid``  output  2          116.3 to 118.0          71.5 to 74.2
+``ring_clk``  ``scan_out[16]``    output  1          122.8                   76.5
+============  ==================  ======  =========  ======================  ======================
+
+The earliest ``clk`` port register in run 8 is ``u_intake.rounds_q[209]_reg``
+and the latest ``g_bank[1].u_bank.g_entry[2].nxt_state_q[5]_reg``, a scan
+chain tail, at both corners. The functional ``clk`` ports alone span 354.1 to
+411.3 ps at SS. Run 9 changes the hold repair, so these figures must be
+measured again on its database (section 11).
+
+7 Resets
+========
+
+Each reset port is asynchronous, active low, and drives its own synchronizer.
+The synchronizer asserts the reset in its domain on the second or third rising
+clock edge after the port falls and releases it on the fourth or fifth edge
+after the port rises. Both clocks must run while either reset is asserted. The
+minimum lengths, from the interface specification (section 7), are listed
+below.
+
+=================  ==========  ========================  =========================================
+Reset              Minimum     In cycles (func)          Behaviour while asserted
+=================  ==========  ========================  =========================================
+``rst_n``          100 ns      100 ``clk``, 10           ``syn_ready`` and ``wt_valid`` low, the
+                               ``ring_clk``              engine disabled, the store kept. The ring
+                                                         forwards, and requests for this copy are
+                                                         refused
+``ring_rst_n``     100 ns      10 ``ring_clk``           ``ring_out_valid`` low and bytes in the
+                                                         node lost. The core keeps running
+both               100 ns      as above                  as each alone
+=================  ==========  ========================  =========================================
+
+A start from power-up runs as follows.
+
+1. Start ``clk`` and ``ring_clk``, with ``scan_en`` and ``test_mode`` low.
+2. Assert ``rst_n`` and ``ring_rst_n`` together on every copy and hold them
+   for at least 100 ns with both clocks running.
+3. Release both. Each copy takes its first ring packet that starts after the
+   release with ``ring_in_valid`` low before it, and its first syndrome round
+   as soon as ``syn_ready`` is high. Rounds are discarded while the engine is
+   disabled.
+4. Load the hyperedge store and the ``ITERATIONS`` and ``RECORDS`` registers
+   of each copy through the ring while it is disabled, then write
+   ``CONTROL.ENABLE = 1``.
+
+The constraints bound the path from each reset port to its synchronizer to
+one core period (1.0 ns) in func mode. In shift mode the synchronizers are
+bypassed, and each reset port has an input budget of 3.0 ns
+(``signoff/konini_bpd.toml``).
+
+8 Configuration ring
+====================
+
+8.1 Chain of eight copies
+-------------------------
+
+The eight copies form one ring. Each copy's ``ring_out_valid`` and
+``ring_out_data`` drive the next copy's ``ring_in_valid`` and
+``ring_in_data``. The host drives the first copy and receives from the
+eighth. A request with ``HOP = h`` (h = 0 to 7) is served by the copy h
+places after the host, so the copies need no identity strap. Every copy
+delays every byte by exactly 16 ``ring_clk`` cycles, so a packet returns to
+the host 8 x 16 = 128 ``ring_clk`` cycles (12.8 us at 100 MHz) after it
+entered, plus any registers that the top adds. A ring reset of one copy
+drops the bytes in its node, and the next copy drops the truncated rest of
+that packet (interface specification, sections 4 and 8).
+
+8.2 Timing between copies
+-------------------------
+
+A hop from one copy to the next is a path on ``ring_clk``, so all copies
+must run on the one ``ring_clk`` of the top. Each copy is signed off with 5
+ns of the 10 ns period outside it on every ring port, with a minimum of 0.
+The budgets are listed below.
+
+=================  ===========  ==========  ======  ====================================
+Ports              Direction    Budget      Mode    Source
+=================  ===========  ==========  ======  ====================================
+``ring_in_*``      input        0 to 5 ns   func    ``signoff/konini_bpd.limits.toml``
+``ring_out_*``     output       0 to 5 ns   func    ``signoff/konini_bpd.limits.toml``
+``ring_in_*``      input        0 to 5 ns   shift   ``signoff/konini_bpd.toml``
+``ring_out_*``     output       0 to 5 ns   shift   ``signoff/konini_bpd.toml``
+=================  ===========  ==========  ======  ====================================
+
+A hop therefore holds the sending copy's clock to output, the top's wire and
+the receiving copy's setup, less the skew of the top's ``ring_clk`` between
+the two copies and the uncertainty. The share that run 8 takes of a hop is
+listed below, from its Liberty views at the 4 fF load of the constraints.
+
+========================================  =====================  =====================
+Figure (run 8 Liberty)                    SS                     FF
+========================================  =====================  =====================
+``ring_out_*`` clock to output            286.2 to 389.7 ps      163.6 to 220.7 ps
+``ring_in_*`` setup, worst bit            450.0 ps               243.2 ps
+``ring_in_*`` hold, worst bit             75.1 ps                45.9 ps
+``ring_in_*`` input capacitance           12.3 to 14.5 fF        12.4 to 14.5 fF
+========================================  =====================  =====================
+
+At SS the two copies take 839.7 ps of the 10 ns period. At FF the shortest
+clock to output exceeds the largest hold by 117.7 ps, before the top's wire
+delay, so the receiving copy's ``ring_clk`` may lag the sending copy's by
+less than that, less the top's hold uncertainty. A ring input loads the
+sending copy with more than the 4 fF of the constraints, so the top times
+each hop at its real load with the views.
+
+9 Test
 ======
 
 ``test_mode`` and ``scan_en`` are low in functional use. In scan shift both
 are high, ``clk`` and ``ring_clk`` run at 100 MHz, and 17 chains run from
-``scan_in[i]`` to ``scan_out[i]``, 16 on ``clk`` and one on ``ring_clk``. The
-scan flops have only an inverting output, so every chain inverts at each flop.
+``scan_in[i]`` to ``scan_out[i]``, 16 on ``clk`` and one (chain 16) on
+``ring_clk``. The scan flops have only an inverting output, so every chain
+inverts at each flop. The scan ports have half of their clock's period as
+budget in both modes. In test mode the reset pins bypass the synchronizers.
+
+10 Estimates
+============
+
+The fakeram SRAM has a typical-only Liberty view, and its power is the
+specification's estimate of 4 mW at full access. The figures below rest on
+that model and are estimates.
+
+- The static IR drop of section 5.4 and the share left to the top, which use
+  the specification's 4 mW per SRAM.
+- The power on the workload (run 8: 65.8 mW at TT, 54.6 mW of it in the
+  SRAMs).
+- Every timing path that passes through a macro. The constraints derate the
+  macro by 10% on both sides.
+
+No path between a port and a port register passes through a macro in run 8,
+so the figures of sections 6 and 8 do not rest on the SRAM model. The pin,
+channel and grid positions of sections 3 to 5 are read from the layout.
+
+11 Sources of the figures
+=========================
+
+Each figure comes from the build of its run, as listed below. Paths are
+relative to ``build/`` of that run. ``make signoff`` writes the views and the
+sign-off report.
+
+========================================  ===========================================================
+Figures                                   Source
+========================================  ===========================================================
+Outline, pins, obstructions, M9 pins      ``flow/views/konini_bpd.lef``
+M7 channels                               ``flow/logs/2_1_floorplan.log`` and ``BLOCKAGES`` in
+                                          ``flow/6_final.def``
+Static IR drop                            items ``drop/VDD`` and ``drop/VSS`` of the ``ir`` check in
+                                          ``signoff/konini_bpd/report.json``
+Insertion delay and skew                  ``scripts/port_clocks.tcl`` on ``flow/6_final.odb`` and
+                                          ``flow/6_final.spef``
+Ring hop figures                          ``flow/views/konini_bpd_SS.lib`` and ``konini_bpd_FF.lib``
+========================================  ===========================================================
+
+The insertion delays of one corner are measured from the root of the
+repository with the command below (``VIEW=FF`` for the fast corner).
+``BACKEND_DIR`` takes the run-time Liberty copies, and ``THREADS`` sets the
+thread count.
+
+::
+
+   CHECKED=build/flow/6_final.odb SPEF=build/flow/6_final.spef VIEW=SS \
+     openroad -exit -no_init scripts/port_clocks.tcl > port_clocks_SS.txt
+
+The script fails with an ``FLW`` error on a missing or unreadable input, an
+unknown corner, a port register without a propagated clock, or a clock
+without input-port or output-port registers. It prints the table of section
+6.2 by port and group, and one line for every port register.
