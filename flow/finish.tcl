@@ -14,6 +14,27 @@ read_db $work_dir/$input_name.odb
 source flow/backend_common.tcl
 
 # =============================================================================
+# Net names
+# =============================================================================
+# Verilog keeps nets and instances in one name space, and the netlist readers
+# of the simulators and of sign-off refuse a net and a cell of one name.
+# insert_buffer numbers its buffers and nets apart, so hold_load10000 can name
+# a buffer and an unrelated net. Such a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    append new_name _
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "FINISH: $renamed nets renamed apart from instances of the same name"
+
+# =============================================================================
 # Fill
 # =============================================================================
 # Plain fillers only: decap cells carry M1 shapes that can break spacing to
