@@ -130,3 +130,16 @@ input_ns = [0.0, 3.0]
 workload = "test=workload"
 from_ns  = "active_start_ns"
 to_ns    = "active_end_ns"
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+# The LEF and the Liberty views are committed for the top's integration and
+# must equal those that 'make views' builds from the final database.
+[[rebuilt]]
+committed = "views/konini_bpd.lef"
+built     = "build/flow/views/konini_bpd.lef"
+
+[[rebuilt]]
+committed = "views/konini_bpd_*.lib"
+built     = "build/flow/views/konini_bpd_*.lib"

@@ -50,6 +50,7 @@ names the run that produced it.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the ECO |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `views/` | LEF and Liberty (SS, FF) of the block for the top, written by `make views` |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
 ## Tools
