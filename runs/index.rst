@@ -96,3 +96,21 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - 0
      - 8,163
      - ``r07_full_signoff.rst``
+   * - 9
+     - make signoff, SIGNOFF FAIL (net names)
+     - +29.0
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 8,503
+     - ``r09_closure_margin.rst``
+   * - 10
+     - make signoff, SIGNOFF PASS
+     - +27.1
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 8,503
+     - ``r09_closure_margin.rst``

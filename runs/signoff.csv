@@ -4,16 +4,16 @@ konini_bpd,bench_active_start_ns,120150
 konini_bpd,bench_conflict_cycles,0
 konini_bpd,bench_iteration_cycles,254
 konini_bpd,bench_step_cycles,4066
-konini_bpd,cell_area_um2,8163.28
+konini_bpd,cell_area_um2,8503.04
 konini_bpd,core_area_um2,24155.8
 konini_bpd,die_area_um2,24215.5
 konini_bpd,excepted_endpoints,488
 konini_bpd,exceptions,14
-konini_bpd,hold_slack_ns,0.003897
+konini_bpd,hold_slack_ns,0.01063
 konini_bpd,max_delays_ns,1
 konini_bpd,period_ns,1
-konini_bpd,power_mw,65.8329
-konini_bpd,setup_slack_ns,0.005706
+konini_bpd,power_mw,65.8802
+konini_bpd,setup_slack_ns,0.027101
 konini_bpd,synth_cells,44596
 konini_bpd,timed_endpoints,42134
-konini_bpd,wire_length_um,358607
+konini_bpd,wire_length_um,363390
