@@ -16,11 +16,12 @@ configuration rings. The ports, registers and ring packets are defined in the
 interface specification, and the port budgets in the locked limits of
 ``signoff/konini_bpd.limits.toml``.
 
-Every figure below names the run that produced it. Run 8 is the signed-off
-run (SIGNOFF PASS, ``runs/r07_full_signoff.rst``). Run 9 changes the power
-grid (M8 straps at 10.8 um in place of 21.6 um) and the hold repair. Its
-figures go where a table has a row for run 9, and section 11 gives the
-source of each figure and the command that measures it on a new build.
+Every figure below names the run that produced it. Run 10 is the signed-off
+run (SIGNOFF PASS, ``runs/r09_closure_margin.rst``). It differs from run 8,
+the first signed-off run, in its power grid (M8 straps at 10.8 um in place of
+21.6 um) and its hold repair, and both runs have the same outline and pins.
+Section 11 gives the source of each figure and the command that measures it
+on a new build.
 
 2 Views
 =======
@@ -58,11 +59,11 @@ coordinates in these notes are in um from that origin, with the block in R0.
 Every signal pin is a 0.024 x 0.084 um shape on the die edge. Pins sit on a
 0.096 um pitch along the edge. The pin placer does not keep the bits of a
 bus in index order, so the top takes the position of each bit from the LEF.
-The pins of run 8's LEF are listed below by edge and layer. The range is the
-span of the pin shapes along the edge.
+The pins of the LEF of run 10, equal to run 8's, are listed below by edge
+and layer. The range is the span of the pin shapes along the edge.
 
 ======================================  ======  ======  =====  ========================
-Ports                                   Dir     Edge    Layer  Range (run 8)
+Ports                                   Dir     Edge    Layer  Range (run 10)
 ======================================  ======  ======  =====  ========================
 ``syn_data[31:0]``                      in      west    M4     y 64.224 to 67.416
 ``syn_valid``                           in      west    M4     y 67.200 to 67.224
@@ -85,7 +86,7 @@ Ports                                   Dir     Edge    Layer  Range (run 8)
 ``scan_out[16:0]``                      out     south   M5     x 90.432 to 94.104
 ======================================  ======  ======  =====  ========================
 
-The specification allows M4 or M6 on the west and east edges. Run 8 uses M4
+The specification allows M4 or M6 on the west and east edges. Run 10 uses M4
 alone. ``wt_data[41:40]`` are tied low inside the block, because they are the
 low bits of the base index (interface specification, section 3), and they
 sit apart from the rest of the bus. The north edge has no pin.
@@ -94,7 +95,7 @@ sit apart from the rest of the bus. The north edge has no pin.
 ----------
 
 The block routes signals on M2 to M7 and has no signal wire on M1, M8 or M9
-(run 8: 453 um of signal wire on M7). M8 and M9 carry the supply grid alone.
+(run 10: 531 um of signal wire on M7). M8 and M9 carry the supply grid alone.
 The LEF gives the block's own shapes on M1 to M9 as obstructions, and has
 none in the two M7 channels of section 4.
 
@@ -116,12 +117,11 @@ east      146.032 to 176.752    146.064 to 176.720    2282 to 2761    480
 ========  ====================  ====================  ==============  ======
 
 Both channels run from y = 0 to 131.520 and hold 960 of the 2,877 M7 tracks
-(33.4%). In the DEF of run 8 they are M7 routing blockages. The views remove
-those blockages before the abstract is written, and the LEF of run 8 has no
+(33.4%). In the DEF of run 10 they are M7 routing blockages. The views remove
+those blockages before the abstract is written, and the LEF of run 10 has no
 M7 shape in either channel. Outside the channels the block's M7 straps (10.8
 um pitch) and signal wires are LEF obstructions. The block's M8 and M9 supply
-straps cross the channels above M7. The flow settings of run 9 keep the
-channel rules and the M7 straps.
+straps cross the channels above M7.
 
 5 Power
 =======
@@ -131,8 +131,8 @@ channel rules and the M7 straps.
 
 The block is fed from above alone. Its only supply pins are nine ``VDD`` and
 nine ``VSS`` stripes on M9, each 1.6 um wide and running from y = 0.261 to
-131.499. Their positions in run 8's LEF are listed below (left edge of each
-stripe).
+131.499. Their positions in the LEF of run 10, the same as in run 8, are
+listed below (left edge of each stripe).
 
 =========  =============================================================  =========
 Net        x of the left edge (um)                                        Pitch
@@ -152,7 +152,7 @@ The straps of the block's grid are listed below, from ``flow/settings.tcl``.
 M5 and M7 run north to south, M6 and M8 east to west, and M9 north to south.
 
 =====  ========  =========  ===================  ===================
-Layer  Width     Spacing    Pitch, run 8         Pitch, run 9
+Layer  Width     Spacing    Pitch, run 8         Pitch, run 10
 =====  ========  =========  ===================  ===================
 M5     0.120 um  0.072 um   5.4 um               5.4 um
 M6     0.288 um  0.096 um   2.7 um               2.7 um
@@ -161,12 +161,9 @@ M8     1.600 um  1.600 um   21.6 um              10.8 um
 M9     1.600 um  1.600 um   21.6 um              21.6 um
 =====  ========  =========  ===================  ===================
 
-In run 8 the M8 straps lie in six ``VSS`` and ``VDD`` pairs across the whole
-width, each pair 4.8 um tall, from y = 3.47 + 21.6 k to 8.27 + 21.6 k um (k =
-0 to 5). Run 9 halves the M8 pitch, so its LEF has twice as many M8
-straps. Its M9 straps keep the settings of run 8, so its M9 pins are
-expected at the positions of section 5.1. They must be confirmed in the LEF
-of run 9.
+In run 10 the M8 straps lie in twelve ``VSS`` and ``VDD`` pairs across the
+whole width, each pair 4.8 um tall, from y = 3.47 + 10.8 k to 8.27 + 10.8 k
+um (k = 0 to 11), as read from its DEF. Run 8 had six pairs at 21.6 um.
 
 5.3 Connection to the top grid
 ------------------------------
@@ -189,7 +186,7 @@ M9 pin shape. Any drop of the top's grid down to the pins adds to it.
 The limit is 2% per rail (14 mV at TT), with the specification's estimate of
 4 mW per SRAM at full access. Because the drops of the block and the top add,
 the top's grid may spend at the block's pins only what the block leaves of
-the 2%. In run 8 the block uses 93.9% of the limit on ``VDD`` and 98.5% on
+the 2%. In run 10 the block uses 66.9% of the limit on ``VDD`` and 69.5% on
 ``VSS``. The figures of the sign-off command are listed below.
 
 =====  ===================  =================  =================  ====================
@@ -197,13 +194,15 @@ Run    Power grid           ``VDD`` drop       ``VSS`` drop       Left to the to
 =====  ===================  =================  =================  ====================
 8      M8 at 21.6 um        1.88% (13.15 mV)   1.97% (13.79 mV)   0.12 and 0.03 points
                                                                   (0.85 and 0.21 mV)
-9      M8 at 10.8 um        not yet measured   not yet measured   not yet measured
+10     M8 at 10.8 um        1.34% (9.36 mV)    1.39% (9.73 mV)    0.66 and 0.61 points
+                                                                  (4.64 and 4.27 mV)
 =====  ===================  =================  =================  ====================
 
-In run 8 the worst drop on ``VDD`` is at ``sram_clock_tap_3`` (157.788,
-131.22) and on ``VSS`` at ``sram_clock_tap_1`` (26.298, 131.49). Both lie at
-the north edge under the M7 channels, where the north SRAM pairs draw their
-current. Every figure in this table is an estimate (section 10).
+In runs 8 and 10 the worst drop on ``VDD`` is at the top row of cells
+beside ``sram_clock_tap_3`` (157.788, 131.22) and on ``VSS`` beside
+``sram_clock_tap_1`` (26.298, 131.49). Both lie at the north edge under the
+M7 channels, where the north SRAM pairs draw their current
+(``runs/r09/ir_VDD_run10.png`` and ``ir_VSS_run10.png``). Every figure in this table is an estimate (section 10).
 
 6 Clocks
 ========
@@ -241,45 +240,45 @@ of the early and late arrival, as in the constraints' port budgets. Skew is
 the largest less the smallest insertion delay of the group, and the group
 ``all`` is the union of the other two. The figures were
 measured in func mode with propagated clocks and the extracted parasitics of
-run 8, by ``scripts/port_clocks.tcl``, and are listed below.
+run 10, by ``scripts/port_clocks.tcl``, and are listed below.
 
 ============  ======  =========  =====================================  =====================================
 Clock         Group   Registers  SS: min, mean, max, skew (ps)          FF: min, mean, max, skew (ps)
 ============  ======  =========  =====================================  =====================================
-``clk``       input   222        354.1, 382.4, 411.3, 57.2              209.6, 230.8, 254.2, 44.6
-``clk``       output  73         372.7, 389.2, 423.7, 51.0              222.6, 236.3, 259.7, 37.1
-``clk``       all     239        354.1, 383.7, 423.7, 69.7              209.6, 231.9, 259.7, 50.0
-``ring_clk``  input   122        116.0, 120.8, 124.0, 8.0               71.1, 75.0, 77.5, 6.4
-``ring_clk``  output  11         115.5, 117.1, 122.8, 7.3               70.6, 72.2, 76.5, 5.9
-``ring_clk``  all     132        115.5, 120.4, 124.0, 8.5               70.6, 74.8, 77.5, 6.9
+``clk``       input   222        359.9, 386.0, 415.1, 55.2              213.6, 233.3, 256.7, 43.1
+``clk``       output  73         375.3, 391.8, 426.9, 51.6              225.0, 238.2, 261.6, 36.6
+``clk``       all     239        359.9, 387.3, 426.9, 67.0              213.6, 234.3, 261.6, 48.0
+``ring_clk``  input   122        116.9, 122.2, 125.5, 8.7               71.8, 76.2, 78.4, 6.7
+``ring_clk``  output  11         116.6, 118.4, 124.7, 8.1               71.5, 73.3, 78.1, 6.7
+``ring_clk``  all     132        116.6, 121.9, 125.5, 8.9               71.5, 75.9, 78.4, 6.9
 ============  ======  =========  =====================================  =====================================
 
-The same figures of run 8 by port are listed below.
+The same figures of run 10 by port are listed below.
 
 ============  ==================  ======  =========  ======================  ======================
 Clock         Port                Group   Registers  SS: min to max (ps)     FF: min to max (ps)
 ============  ==================  ======  =========  ======================  ======================
-``clk``       ``syn_data``        input   57         354.1 to 410.1          209.6 to 254.2
-``clk``       ``syn_valid``       input   17         406.2 to 410.1          250.1 to 254.2
-``clk``       ``wt_ready``        input   141        372.7 to 411.3          222.6 to 253.4
-``clk``       ``scan_in[15:0]``   input   16         378.1 to 410.2          231.3 to 252.1
-``clk``       ``syn_ready``       output  2          408.0 to 410.8          252.4 to 255.6
-``clk``       ``wt_data``         output  54         372.7 to 411.3          222.6 to 253.4
-``clk``       ``wt_valid``        output  2          405.8 to 410.8          248.9 to 255.6
-``clk``       ``scan_out[15:0]``  output  16         377.9 to 423.7          230.8 to 259.7
-``ring_clk``  ``ring_in_data``    input   29         117.5 to 123.7          72.9 to 77.5
-``ring_clk``  ``ring_in_valid``   input   114        116.0 to 124.0          71.1 to 77.5
-``ring_clk``  ``scan_in[16]``     input   1          120.5                   75.6
-``ring_clk``  ``ring_out_data``   output  8          115.5 to 118.1          70.6 to 73.3
-``ring_clk``  ``ring_out_valid``  output  2          116.3 to 118.0          71.5 to 74.2
-``ring_clk``  ``scan_out[16]``    output  1          122.8                   76.5
+``clk``       ``syn_data``        input   57         359.9 to 413.6          213.6 to 256.7
+``clk``       ``syn_valid``       input   17         408.9 to 413.6          251.9 to 256.7
+``clk``       ``wt_ready``        input   141        375.3 to 415.1          225.0 to 256.4
+``clk``       ``scan_in[15:0]``   input   16         382.0 to 414.0          234.3 to 254.3
+``clk``       ``syn_ready``       output  2          411.4 to 412.5          254.9 to 256.5
+``clk``       ``wt_data``         output  54         375.3 to 415.1          225.0 to 256.4
+``clk``       ``wt_valid``        output  2          408.7 to 412.5          251.3 to 256.5
+``clk``       ``scan_out[15:0]``  output  16         381.0 to 426.9          232.9 to 261.6
+``ring_clk``  ``ring_in_data``    input   29         118.8 to 125.4          73.7 to 78.3
+``ring_clk``  ``ring_in_valid``   input   114        116.9 to 125.5          71.8 to 78.4
+``ring_clk``  ``scan_in[16]``     input   1          122.0                   76.7
+``ring_clk``  ``ring_out_data``   output  8          116.6 to 120.2          71.5 to 75.1
+``ring_clk``  ``ring_out_valid``  output  2          117.2 to 120.7          72.1 to 76.4
+``ring_clk``  ``scan_out[16]``    output  1          124.7                   78.1
 ============  ==================  ======  =========  ======================  ======================
 
-The earliest ``clk`` port register in run 8 is ``u_intake.rounds_q[209]_reg``
-and the latest ``g_bank[1].u_bank.g_entry[2].nxt_state_q[5]_reg``, a scan
-chain tail, at both corners. The functional ``clk`` ports alone span 354.1 to
-411.3 ps at SS. Run 9 changes the hold repair, so these figures must be
-measured again on its database (section 11).
+The earliest ``clk`` port register in run 10 is
+``u_intake.rounds_q[209]_reg`` and the latest
+``g_bank[1].u_bank.g_entry[2].nxt_state_q[5]_reg``, a scan chain tail, at
+both corners. The functional ``clk`` ports alone span 359.9 to 415.1 ps at
+SS. Run 8 gave figures within 6 ps of these.
 
 7 Resets
 ========
@@ -357,20 +356,21 @@ Ports              Direction    Budget      Mode    Source
 
 A hop therefore holds the sending copy's clock to output, the top's wire and
 the receiving copy's setup, less the skew of the top's ``ring_clk`` between
-the two copies and the uncertainty. The share that run 8 takes of a hop is
-listed below, from its Liberty views at the 4 fF load of the constraints.
+the two copies and the uncertainty. The share that run 10 takes of a hop is
+listed below, from its Liberty views (``views/``) at the 4 fF load of the
+constraints.
 
 ========================================  =====================  =====================
-Figure (run 8 Liberty)                    SS                     FF
+Figure (run 10 Liberty)                   SS                     FF
 ========================================  =====================  =====================
-``ring_out_*`` clock to output            286.2 to 389.7 ps      163.6 to 220.7 ps
-``ring_in_*`` setup, worst bit            450.0 ps               243.2 ps
-``ring_in_*`` hold, worst bit             75.1 ps                45.9 ps
-``ring_in_*`` input capacitance           12.3 to 14.5 fF        12.4 to 14.5 fF
+``ring_out_*`` clock to output            282.3 to 401.8 ps      160.4 to 230.9 ps
+``ring_in_*`` setup, worst bit            450.6 ps               242.9 ps
+``ring_in_*`` hold, worst bit             78.7 ps                49.3 ps
+``ring_in_*`` input capacitance           11.4 to 15.0 fF        11.5 to 15.1 fF
 ========================================  =====================  =====================
 
-At SS the two copies take 839.7 ps of the 10 ns period. At FF the shortest
-clock to output exceeds the largest hold by 117.7 ps, before the top's wire
+At SS the two copies take 852.3 ps of the 10 ns period. At FF the shortest
+clock to output exceeds the largest hold by 111.0 ps, before the top's wire
 delay, so the receiving copy's ``ring_clk`` may lag the sending copy's by
 less than that, less the top's hold uncertainty. A ring input loads the
 sending copy with more than the 4 fF of the constraints, so the top times
@@ -395,13 +395,15 @@ that model and are estimates.
 
 - The static IR drop of section 5.4 and the share left to the top, which use
   the specification's 4 mW per SRAM.
-- The power on the workload (run 8: 65.8 mW at TT, 54.6 mW of it in the
+- The power on the workload (run 10: 65.9 mW at TT, 54.6 mW of it in the
   SRAMs).
 - Every timing path that passes through a macro. The constraints derate the
   macro by 10% on both sides.
 
-No path between a port and a port register passes through a macro in run 8,
-so the figures of sections 6 and 8 do not rest on the SRAM model. The pin,
+No path between a port and a port register passed through a macro in run 8,
+where this was looked for once, so the figures of sections 6 and 8 do not
+rest on the SRAM model. Run 10 has the same netlist between ports and
+registers, and the search was not repeated on it. The pin,
 channel and grid positions of sections 3 to 5 are read from the layout.
 
 11 Sources of the figures
