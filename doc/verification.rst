@@ -62,8 +62,8 @@ The checks below are the project's own. Each has a failure case that CI or
      - RTL at ``LANES = 5`` against the model (DR-9)
      - one changed expected beat
    * - ``scripts/check_floorplan.tcl``
-     - outline, utilization, keep-outs, pin sides and layers, macro
-       orientation, chains, M7 channels
+     - outline equal to the frozen one, utilization, keep-outs, pin sides
+       and layers, macro orientation, chains, M7 channels
      - ``tests/cases/floorplan_damage.tcl``
    * - ``tests/test_model.py``
      - model rules, workload size, scheduler check, reproduction of the
@@ -87,8 +87,14 @@ The checks below are the project's own. Each has a failure case that CI or
        strap in the final DEF, and no M7 shape in the LEF
      - copies of the DEF and the LEF with one M7 wire and one obstruction in
        a channel, written by the script's ``--damage``
+   * - ``tests/cases/proofs/*.sby``
+     - the two mutant proofs of section 3
+     - a task of each file that must fail
+   * - ``scripts/ir_map.py``
+     - drop maps and worst places of sign-off's IR solve, a report
+     - ``tests/cases/ir_map_bad``, a truncated voltage file
 
-``make signoff`` runs the last five, with their failure cases, through
+``make signoff`` runs the last seven, with their failure cases, through
 ``scripts/final_checks.sh``, which keys each result as in ``signoff/pending``.
 The constraints set no slew limit on clock paths, so there is no own clock
 slew check; sign-off's ``clocks`` and ``electrical`` checks judge the clock
