@@ -166,11 +166,34 @@ of bank 8 with two levels below it. The ``clk`` tree still spreads 70.7 ps
 over its 9,727 register pins at SS. Balancing the gated branches more
 closely would give setup and hold margin at once, and it was not tried here.
 
+DRC draws
+=========
+
+The ``drc`` check of sign-off runs its deck on 54 of the die's 266 windows
+of 10 um. On run 10's database it was run four more times, each with its own
+``--out`` (``signoff run signoff/konini_bpd.toml --only drc --seed N --out
+build/signoff-drc-seedN`` for N = 2 to 5). Every draw passed, and the
+windows and markers of each are in ``r09/drc_draws.txt``, written by
+``scripts/drc_windows.py``, which reads each window's centre from its small
+shapes.
+
+======================  ========  ===========  ==============
+Draw                    Windows   Violations   Stock markers
+======================  ========  ===========  ==============
+sign-off run (default)  54        0            41,587
+seed 2                  54        0            42,486
+seed 3                  54        0            40,006
+seed 4                  54        0            42,878
+seed 5                  54        0            41,808
+======================  ========  ===========  ==============
+
+The five draws cover 133 of the 266 windows. Stock markers lie in rules that
+stock blocks break too, and the command does not judge them.
+
 Not checked here
 ================
 
-The DRC deck ran on 54 of the 266 windows of the die, as the command draws
-them. The SRAMs are black boxes in DRC and LVS and have typical-only timing
+Half of the die's windows were never drawn for DRC. The SRAMs are black boxes in DRC and LVS and have typical-only timing
 and power, so the IR drop and power figures are estimates at the
 specification's 4 mW per SRAM.
 
@@ -181,6 +204,8 @@ Files
 - ``r09/final_checks_run10.txt``: the own checks of run 10.
 - ``r09/worst_paths.txt``: the worst setup path (func, SS) and hold path
   (func, FF) of run 10.
+- ``r09/drc_draws.txt``: the windows and markers of five DRC draws on run
+  10's database.
 - ``r09/layout_final.png``: run 10's final database, drawn by
   ``flow/picture.tcl`` with ``CHECKPOINT=6_final.odb`` under Xvfb and reduced
   to 700 pixels wide.
