@@ -166,6 +166,20 @@ of bank 8 with two levels below it. The ``clk`` tree still spreads 70.7 ps
 over its 9,727 register pins at SS. Balancing the gated branches more
 closely would give setup and hold margin at once, and it was not tried here.
 
+Release bars
+============
+
+With the views of run 10 committed and listed under ``[[rebuilt]]``, the
+clone was brought to commit ``08e2252`` and ``signoff run
+signoff/konini_bpd.toml --release`` was run on run 10's build
+(``r09/release_trial_run10.txt``)::
+
+   SIGNOFF PASS konini_bpd: 29 passed; not applicable: lock, frozen,
+   antenna, levels, faults
+
+This is a trial on a build that two commits made, not the release run, which
+starts from an empty ``build/``.
+
 DRC draws
 =========
 
@@ -204,6 +218,8 @@ Files
 - ``r09/final_checks_run10.txt``: the own checks of run 10.
 - ``r09/worst_paths.txt``: the worst setup path (func, SS) and hold path
   (func, FF) of run 10.
+- ``r09/release_trial_run10.txt``: the command's lines with ``--release``
+  on run 10's build.
 - ``r09/drc_draws.txt``: the windows and markers of five DRC draws on run
   10's database.
 - ``r09/layout_final.png``: run 10's final database, drawn by

@@ -99,8 +99,9 @@ Signed off (run 10, commit bba7d4d), inside the frozen outline and with the
 design margins of doc/specification.rst, section 11, met: setup by 7.1 ps,
 hold by 0.6 ps, IR drop by 0.41 points. `signoff/pending` holds no row, since
 nothing fails. The LEF and Liberty views of run 10 are committed in `views/`
-and listed under `[[rebuilt]]`; a full run with that list in place is still
-to come (the release run). Weak points that stand: the hold margin is thin;
+and listed under `[[rebuilt]]`; `signoff run --release` on run 10's build
+passed as a trial (29 checks), and the release run from an empty build is
+still to come. Weak points that stand: the hold margin is thin;
 13,551 hold buffers, one for nearly every scan hop; the `clk` tree spreads
 71 ps, and the worst setup path loses 67 ps to skew between the ungated and
 the gated branches; figures through the SRAMs rest on the typical-only
