@@ -90,4 +90,37 @@ file delete $view_dir/${design_name}_$view.spef
 
 report_stage_slack view_$view
 write_timing_model -library_name ${design_name}_$view -cell_name $design_name $view_dir/${design_name}_$view.lib
+
+# write_timing_model gives the cell the summed area of its instances (14,010
+# um2 in run 10, with no closing semicolon) and lists the supplies as plain
+# input pins. The top reads the footprint and the supplies as power pins, so
+# the cell's area becomes the die area and VDD and VSS become pg_pins under
+# the library's voltage map at this corner's voltage.
+proc finish_liberty {file area} {
+  set source [open $file]
+  set text [read $source]
+  close $source
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
+    error "finish_liberty: no nom_voltage in $file"
+  }
+  set count 0
+  incr count [regsub {(\n\s*nom_voltage\s*:\s*[0-9.]+\s*;)} $text \
+    "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);" text]
+  incr count [regsub {(cell \("[^"]+"\) \{\n\s*)area : [0-9.]+[ \t]*;?} $text \
+    "\\1area : [format %.3f $area];" text]
+  foreach {pin type} {VDD primary_power VSS primary_ground} {
+    incr count [regsub "pin\\(\"$pin\"\\) \\{\\n\\s*direction : input;\\n\\s*capacitance : \[0-9.\]+;\\n(\\s*)\\}" \
+      $text "pg_pin(\"$pin\") {\n      voltage_name : $pin;\n      pg_type : $type;\n\\1}" text]
+  }
+  if {$count != 4} {
+    error "finish_liberty: $count of 4 edits made in $file"
+  }
+  set target [open $file w]
+  puts -nonewline $target $text
+  close $target
+}
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+finish_liberty $view_dir/${design_name}_$view.lib \
+  [expr {double([$die dx]) / $dbu * double([$die dy]) / $dbu}]
 stamp_view $view_dir/${design_name}_$view.lib "/*" "   " "*/"
