@@ -88,7 +88,7 @@ The checks below are the project's own. Each has a failure case that CI or
      - copies of the DEF and the LEF with one M7 wire and one obstruction in
        a channel, written by the script's ``--damage``
    * - ``tests/cases/proofs/*.sby``
-     - the two mutant proofs of section 3
+     - the three mutant proofs of section 3
      - a task of each file that must fail
    * - ``scripts/ir_map.py``
      - drop maps and worst places of sign-off's IR solve, a report
@@ -163,17 +163,36 @@ are listed below.
        reset from the pin and fails.
    * - ``bpd_weight_output.v`` line 154, entry 2 shift (4)
      - The stall request keeps the three-entry buffer from receiving a beat
-       while full, so the shift never acts at ``LANES = 4``.
-     - Survivor, no proof.
+       while full, so the shift into the top entry never acts at ``LANES =
+       4``. With the buffer not full, the mutant shifts a beat into the top
+       entry, which is empty and is written again before it is read.
+     - ``tests/cases/proofs/output_shift.sby`` makes the mutant from the RTL
+       (the comparison in the shift select of entry 2 becomes ``!=``) and
+       proves that it and the output stage as built agree at every port, the
+       data word whenever it is valid, with the stall as the sequencer's
+       registered backpressure request. It assumes that a group never
+       arrives in the cycle in which the emit flag rises; that rests on the
+       sequencer, which loads the flag when a pass starts, stages ahead of
+       the pass's first group, and is not proven. Its task ``free_stall``
+       ignores the backpressure request and fails. The same comparison
+       inverted in entry 1 fails the proof at step 13 (run by hand once).
 
-The proofs are run from the root with ``sby -f FILE -d build/proofs/NAME
-TASK``, where each failing task is expected to fail. They use the cell models
-of ``tests/models/asap7_cells.v``. They are not part of CI, since the first
-takes about 9 minutes, and ``make signoff`` runs both files through
-``scripts/final_checks.sh`` under the key ``mutant_proofs``. In the runs under
-``build/mutwork/proofs`` the task ``after_clear`` passed in about 8 minutes and
-``functional`` in under a second, and ``any_cycle`` and ``bypass`` failed as
-expected, at steps 8 and 13.
+The proofs are run from the root with ``sby -f FILE --prefix
+build/proofs/NAME``, where each failing task is expected to fail. They use
+the cell models of ``tests/models/asap7_cells.v``. ``make signoff`` runs the
+three files through ``scripts/final_checks.sh`` under the key
+``mutant_proofs``. CI runs ``output_shift.sby`` alone (about 20 s), since the
+first takes about 9 minutes. In the runs under ``build/mutwork/proofs`` the
+task ``after_clear`` passed in about 8 minutes and ``functional`` in under a
+second, and ``any_cycle`` and ``bypass`` failed as expected, at steps 8 and
+13. ``with_stall`` passed in 16 s and ``free_stall`` failed at step 13.
+
+While the proof of ``output_shift.sby`` was written, a monitor outside the
+repository counted the rises of the emit flag over the ten bench runs of
+``design.json`` (333 rises). None came with a group in C1, and in none was the
+output buffer full, so no bench run starts an emitting pass with the matcher
+holding the buffer full. The bench does not check that case, and it is listed
+as a weakness.
 
 4 Not covered
 =============

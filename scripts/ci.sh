@@ -38,6 +38,10 @@ step xcheck_negative scripts/run_xcheck.sh --expect-fail --swap tests/cases/xche
 step lanes5 scripts/run_lanes5.sh
 step lanes5_negative scripts/run_lanes5.sh --expect-fail
 
+# Proof for a mutant survivor of the output stage; its task free_stall is
+# expected to fail, which sby counts as passed
+step output_shift_proof sby -f tests/cases/proofs/output_shift.sby --prefix build/ci/proofs/output_shift
+
 # Flow through placement with its checks
 step flow make ci-flow
 step signoff_early signoff run signoff/konini_bpd.toml --early build/flow/3_place.odb --out build/signoff-ci-early

@@ -80,6 +80,7 @@ grep -q "FAIL lef_channels" "$out/m7_channels_bad.log" \
 # is expected to fail, which sby counts as passed
 step mutant_proofs reset_length sby -f tests/cases/proofs/reset_length.sby --prefix "$out/proofs/reset_length"
 step mutant_proofs g1_first_reload sby -f tests/cases/proofs/g1_first_reload.sby --prefix "$out/proofs/g1_first_reload"
+step mutant_proofs output_shift sby -f tests/cases/proofs/output_shift.sby --prefix "$out/proofs/output_shift"
 
 # Static IR drop maps of sign-off's solve, a report for the run record
 step ir_map ir_map python3 scripts/ir_map.py build/signoff/konini_bpd/ir --def "$flow/6_final.def" \

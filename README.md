@@ -86,7 +86,7 @@ each from its own session, netlist, SPEF, SDC). It then runs `signoff run
 signoff/konini_bpd.toml --record` and the project's own checks
 (`scripts/final_checks.sh`: scan shift through every chain, the four-state
 run on the final netlist, the Vt mix, the floorplan targets, the M7
-channels, the two mutant proofs and the IR drop maps, each with its failure
+channels, the three mutant proofs and the IR drop maps, each with its failure
 case). It takes about three hours at 12 threads (runs 9 and 10) and runs
 outside CI. Open items stand in `signoff/pending`.
 
@@ -107,4 +107,4 @@ still to come. Weak points that stand: the hold margin is thin;
 the gated branches; figures through the SRAMs rest on the typical-only
 fakeram model with a 10% derate, and their power on the specification's
 estimate; the DRC deck ran on a sample of windows, as the command chooses;
-mutant survivors are listed in doc/verification.rst, two with proofs.
+mutant survivors are listed in doc/verification.rst, three with proofs.
