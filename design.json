@@ -42,7 +42,8 @@
       "+test=limits +ring_period_ns=5",
       "+test=reenable +ring_period_ns=5",
       "+test=random +ring_period_ns=5 +seed=1",
-      "+test=random +ring_period_ns=5 +seed=2"
+      "+test=random +ring_period_ns=5 +seed=2",
+      "+test=stepfull +ring_period_ns=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,6 +37,9 @@ Run               Content
 ``reenable``      disable in mid-step, raised priors, expected beats of a fresh
                   run (SR-1)
 ``random``        random records with conflicts on every slot, two seeds
+``stepfull``      ``wt_ready`` held low from the last one to three beats of a
+                  step until the next step's emitting pass has been held, the
+                  held beats taken on consecutive edges after the release
 ================  ==============================================================
 
 The RTL asserts in ``bpd_edge_store`` that no macro is read and written in one
@@ -189,10 +192,17 @@ second, and ``any_cycle`` and ``bypass`` failed as expected, at steps 8 and
 
 While the proof of ``output_shift.sby`` was written, a monitor outside the
 repository counted the rises of the emit flag over the ten bench runs of
-``design.json`` (333 rises). None came with a group in C1, and in none was the
-output buffer full, so no bench run starts an emitting pass with the matcher
-holding the buffer full. The bench does not check that case, and it is listed
-as a weakness.
+``design.json`` then in use (333 rises). None came with a group in C1, and in
+none was the output buffer full, so no run started an emitting pass with the
+matcher holding the buffer full. The run ``stepfull`` was added for that
+case. It holds ``wt_ready`` low from the last three, two or one beats of a
+step until the next step has swapped in and its emitting pass has been held
+(``BACKPRESSURE_CYCLES`` rising over 200 cycles), and fails unless each of
+these is seen at the ports. The held beats leave on consecutive edges after
+the release, and ``ITERATION_CYCLES`` stays at 254. The run passed in
+``build/signoff-stepfull`` (``--only design,bench,coverage``, bench 15 of 15
+items). With one held beat flipped in a copy of ``tests/cases/workload`` it
+failed on that beat.
 
 4 Not covered
 =============

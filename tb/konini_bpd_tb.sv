@@ -21,6 +21,7 @@ module konini_bpd_tb;
       "limits":       test_limits();
       "reenable":     test_reenable();
       "random":       test_random();
+      "stepfull":     test_stepfull();
       default:        fail({"unknown test ", test_name});
     endcase
   endtask

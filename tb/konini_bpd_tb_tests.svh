@@ -17,6 +17,7 @@
       "limits":       return 200_000.0;
       "reenable":     return 300_000.0;
       "random":       return 200_000.0;
+      "stepfull":     return 250_000.0;
       "lanes5":       return 400_000.0;
       default:        return 10_000.0;
     endcase
@@ -1152,6 +1153,184 @@
     case_load("random_wide");
     random_pass(7, 0, 1, 0);
     random_pass(8, 0, 0, 1);
+  endtask
+
+  // ===========================================================================
+  // stepfull
+  // ===========================================================================
+  // Cycles in which the emitting pass of a step must have been held by beats
+  // of the step before, summed over the holds of one run.
+  longint stepfull_held;
+  int     stepfull_holds;
+
+  // wt_ready falls when 'left' beats of step 'step' remain and stays low until
+  // the emitting pass of the next step has been held. Rounds stream in, so the
+  // round that completes window step + 2 waits on syn_ready until the swap
+  // that starts step step + 1, and its acceptance dates that swap.
+  task automatic stepfull_hold(input int step, input int left, input int after);
+    int          hold_beat;
+    int          round;
+    int          count;
+    longint      hold_edge;
+    longint      limit;
+    longint      swap_edge;
+    longint      emit_edge;
+    longint      first_done;
+    longint      second_start;
+    longint      release_edge;
+    longint      taken [0:2];
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [15:0] status;
+
+    hold_beat = (step + 1) * case_beats_per_step - left;
+    round     = 5 * (step + 2) + 9;
+    stage     = $sformatf("wt_ready hold at the end of step %0d, %0d beats left", step, left);
+    if (round >= case_rounds || left < 1 || left > 3 || beat_count >= hold_beat) begin
+      fail($sformatf("hold after beat %0d of case %s cannot be placed", hold_beat, case_name));
+    end
+
+    // hold from the beat
+    long_low_beat   = hold_beat;
+    long_low_cycles = 1_000_000;
+    wait_beats(hold_beat);
+    wait_cycles(2);
+    if (long_low_beat != -1 || beat_count != hold_beat) begin
+      fail("wt_ready hold did not start at the planned beat");
+    end
+    hold_edge = ready_low_until - long_low_cycles + 1;
+    if (after == READY_HIGH && wt_valid !== 1'b1) begin
+      fail($sformatf("wt_valid low as the hold starts with %0d beats of step %0d left", left, step));
+    end
+
+    // swap of the next step inside the hold
+    limit = hold_edge + 2 * (case_records + 6) + 64;
+    while (rounds_accepted <= round && core_cycle < limit) begin
+      @(negedge clk);
+    end
+    if (rounds_accepted <= round) begin
+      fail($sformatf("round %0d still waits on syn_ready %0d cycles into the hold, so step %0d never started behind the held beats of step %0d",
+                     round, core_cycle - hold_edge, step + 1, step));
+    end
+    swap_edge = round_accept_edge[round];
+    if (swap_edge - round_accept_edge[round - 1] < 2) begin
+      fail($sformatf("round %0d did not wait on syn_ready, so the swap that starts step %0d is not dated",
+                     round, step + 1));
+    end
+    if (swap_edge - 4 + (case_iterations - 1) * (case_records + 6) <= hold_edge) begin
+      fail($sformatf("step %0d may have begun its emitting pass before the hold", step + 1));
+    end
+    if (wt_valid !== 1'b1 || beat_count != hold_beat) begin
+      fail($sformatf("no beat of step %0d waiting when step %0d started", step, step + 1));
+    end
+
+    // emitting pass held by the full output
+    emit_edge = swap_edge + (case_iterations - 1) * (case_records + 6) + 16;
+    while (core_cycle < emit_edge) begin
+      @(negedge clk);
+    end
+    reg_read(REG_BACKPRESSURE_CYCLES, first);
+    first_done = core_cycle;
+    wait_cycles(200);
+    second_start = core_cycle;
+    reg_read(REG_BACKPRESSURE_CYCLES, second);
+    if (longint'(second) - longint'(first) < second_start - first_done - 2) begin
+      fail($sformatf("BACKPRESSURE_CYCLES rose by %0d over at least %0d cycles after the non-emitting passes of step %0d, so its emitting pass was not held",
+                     longint'(second) - longint'(first), second_start - first_done, step + 1));
+    end
+    reg_expect(REG_STEPS, 16'(step));
+    status = 16'h0000;
+    status[ST_ENABLED]        = 1'b1;
+    status[ST_PRIMED]         = 1'b1;
+    status[ST_OVERRUN]        = overrun_cycles > 0;
+    status[ST_STEP_BUSY]      = 1'b1;
+    status[ST_WINDOW_PENDING] = 1'b1;
+    status_expect(16'h003F, status);
+    if (wt_valid !== 1'b1 || beat_count != hold_beat) begin
+      fail($sformatf("beats of step %0d no longer waiting at the end of the hold", step));
+    end
+
+    // release
+    ready_mode = after;
+    @(negedge clk);
+    #(0.1);
+    ready_low_until = 0;
+    release_edge    = core_cycle + 2;
+    stepfull_held   = stepfull_held + (release_edge - emit_edge);
+    stepfull_holds  = stepfull_holds + 1;
+    note($sformatf("step %0d held from edge %0d, step %0d swapped by edge %0d, released at edge %0d (BACKPRESSURE_CYCLES %0d to %0d)",
+                   step, hold_edge, step + 1, swap_edge, release_edge, first, second));
+
+    // The held beats leave on consecutive edges, and with three left they
+    // filled the three-entry buffer.
+    if (after == READY_HIGH) begin
+      count = 0;
+      while (count < left && core_cycle < release_edge + 8) begin
+        @(negedge clk);
+        #(0.1);
+        if (beat_count > hold_beat + count) begin
+          taken[count] = core_cycle + 1;
+          count++;
+        end
+      end
+      for (int index = 0; index < left; index++) begin
+        if (index >= count || taken[index] != release_edge + index) begin
+          fail($sformatf("held beat %0d of step %0d not accepted on edge %0d after the release",
+                         hold_beat + index, step, release_edge + index));
+        end
+      end
+    end
+  endtask
+
+  task automatic stepfull_end(input bit ready_high_otherwise);
+    int value;
+
+    case_wait_done();
+    ready_mode = READY_HIGH;
+    case_check_end(0);
+    stage = {"end of holds on ", case_name};
+    read_register(REG_ITERATION_CYCLES, value);
+    if (value != case_records + 6) begin
+      fail($sformatf("ITERATION_CYCLES %0d with the output full through the non-emitting passes, expected RECORDS + 6 = %0d",
+                     value, case_records + 6));
+    end
+    if (case_backpressure < stepfull_held - 8 * stepfull_holds) begin
+      fail($sformatf("BACKPRESSURE_CYCLES %0d below the %0d cycles in which emitting passes were held",
+                     case_backpressure, stepfull_held));
+    end
+    if (ready_high_otherwise && case_backpressure > ready_low_cycles + 64) begin
+      fail($sformatf("BACKPRESSURE_CYCLES %0d with wt_ready low for only %0d cycles",
+                     case_backpressure, ready_low_cycles));
+    end
+  endtask
+
+  task automatic test_stepfull();
+    case_load("workload");
+    if (case_steps < 3 || !case_conflict_free || case_beats_per_step < 3 || case_iterations < 2) begin
+      fail("case workload no longer suits the step-boundary holds");
+    end
+    case_configure();
+
+    // three and two beats left, wt_ready high otherwise
+    stage          = "stepfull, wt_ready high";
+    stepfull_held  = 0;
+    stepfull_holds = 0;
+    ready_mode     = READY_HIGH;
+    case_enable(FEED_STREAM, 0);
+    stepfull_hold(0, 3, READY_HIGH);
+    stepfull_hold(1, 2, READY_HIGH);
+    stepfull_end(1);
+
+    // one beat left inside a wt_ready sweep
+    stage          = "stepfull, wt_ready sweep";
+    stepfull_held  = 0;
+    stepfull_holds = 0;
+    sweep_base     = 5;
+    ready_mode     = READY_SWEEP;
+    case_enable(FEED_STREAM, 0);
+    stepfull_hold(0, 1, READY_SWEEP);
+    stepfull_end(0);
+    sweep_base = 0;
   endtask
 
   // ===========================================================================
