@@ -17,9 +17,13 @@ interface specification, and the port budgets in the locked limits of
 ``signoff/konini_bpd.limits.toml``.
 
 Every figure below names the run that produced it. Run 10 is the signed-off
-run (SIGNOFF PASS, ``runs/r09_closure_margin.rst``). It differs from run 8,
-the first signed-off run, in its power grid (M8 straps at 10.8 um in place of
-21.6 um) and its hold repair, and both runs have the same outline and pins.
+run of the closure work (SIGNOFF PASS, ``runs/r09_closure_margin.rst``). It
+differs from run 8, the first signed-off run, in its power grid (M8 straps at
+10.8 um in place of 21.6 um) and its hold repair, and both runs have the same
+outline and pins. Run 11 is release 1.0 (``doc/release_notes.rst``), built
+from an empty ``build/``. Its final database and DEF are byte for byte those
+of run 10, and its SPEF differs only in the date line, so every run 10 figure
+below is also a figure of release 1.0.
 Section 11 gives the source of each figure and the command that measures it
 on a new build.
 
@@ -36,7 +40,9 @@ GDS                          layout of the block with its kit cells and macros
 LEF                          abstract with pins, obstructions and the two free
                              M7 channels
 Liberty, SS and FF           timing models, each written in a session of its
-                             own from an SDC without ``set_driving_cell``
+                             own from an SDC without ``set_driving_cell``,
+                             with the die area and ``VDD`` and ``VSS`` as
+                             ``pg_pin``
 netlist                      final Verilog netlist with scan chains
 SPEF                         parasitics of the final database
 SDC                          ``constraints/func.sdc`` and ``constraints/shift.sdc``

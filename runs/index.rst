@@ -114,3 +114,12 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - 0
      - 8,503
      - ``r09_closure_margin.rst``
+   * - 11
+     - make signoff from an empty build, release 1.0, SIGNOFF PASS
+     - +27.1
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 8,503
+     - ``r11_release.rst``

@@ -8,36 +8,60 @@ every window step. The block is one flat ASAP7 macro at 1.0 GHz (SS, 0.63 V,
 100 C) with four hyperedge lanes and eight 256x64 SRAMs. The controller places
 eight copies on a shared configuration ring.
 
-![Final layout](runs/r09/layout_final.png)
+![Layout of release 1.0 (run 11)](runs/r11/layout_release.png)
+
+## Release 1.0
+
+Release 1.0 is run 11: `make signoff` in a clean clone at commit a863d59,
+with `build/` linked to an empty folder, gave SIGNOFF PASS for `konini_bpd`
+in both modes (`func`, `shift`) at SS, TT and FF, with the frozen outline as
+a goal, and every own check passed. `signoff run signoff/konini_bpd.toml
+--release` in the same clone then gave SIGNOFF PASS (29 checks passed). The release notes
+are doc/release_notes.rst, with the SHA-256 of each built view, and the run
+record is runs/r11_release.rst. Every figure below is run 11's unless a
+bench run is named. Run 11 reproduced run 10's final database byte for byte.
 
 ## Targets and results
 
-The block is signed off: run 10, `make signoff` at commit bba7d4d in a clean
-clone of the repository (run 9 at commit 4f3327e built synthesis through the
-ECO there, and run 10 went on from its routed database), gave SIGNOFF PASS
-for `konini_bpd` in both modes (`func`, `shift`) at SS and FF, with the
-frozen outline as a goal, and every own check passed
-(runs/r09_closure_margin.rst). Each figure below names the run that produced
-it.
-
-| Target | Limit | Result | Run |
+| Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 ns | setup slack +27.1 ps (design margin +20 ps) | run 10, sign-off |
-| Hold at FF | 0 | +10.6 ps (design margin +10 ps) | run 10, sign-off |
-| Scan shift (`shift` mode, 10 ns) | met | setup +805 ps at SS, hold +10.6 ps at FF; 17 chains shift in simulation | run 10 |
+| Core clock at SS, 5% OCV | 1.0 ns | setup slack +27.1 ps (design margin +20 ps) | run 11, sign-off |
+| Hold at FF | 0 | +10.6 ps (design margin +10 ps) | run 11, sign-off |
+| Scan shift (`shift` mode, 10 ns) | met | setup +804.9 ps at SS, hold +10.6 ps at FF; 17 chains shift in simulation | run 11 |
 | Step of 16 iterations | at most 4,300 cycles | 4,066 cycles | bench `test=workload` |
 | Full-window iteration | at most 264 cycles | 254 (248 records), 262 (256 records) | bench `test=workload`, `test=limits` |
 | Bank conflicts on the workload | 0 | 0 stall cycles | bench `test=workload` |
-| Placed cells | about 51,000 | 62,231 with 13,551 hold buffers, 33 of them on paths under 50 ps of setup slack; 44,513 logic cells at synthesis | run 10, scripts/hold_buffers.tcl |
-| Outline | 184.120 x 131.520 um, frozen | 24,215.46 um2; 48.00% at the floorplan | run 10, sign-off goal and own check |
-| M7 reservation | a third of the tracks | 960 of 2,877 tracks in two channels, no wire, strap or LEF shape in them | run 10, own check |
-| Layers | M1 to M7, M8 and M9 power | signals on M2 to M7, supply pins on M9 | run 10 |
-| SLVT share | at most 25% | 0.08% (52 cells) | run 10, own check |
-| Static IR drop | 2% per rail (design margin 1.8%), 4 mW per SRAM | 1.34% on VDD, 1.39% on VSS (9.7 mV) | run 10, sign-off |
-| Power on the workload | | 65.9 mW at TT, 54.6 mW of it in the SRAMs | run 10, sign-off |
-| `clk` tree at SS | | 393 ps mean arrival, 71 ps skew, 46 ps slowest slew | run 10, sign-off |
-| Routing and DRC | no violation | 0 router markers, 0 DRC markers | run 10, sign-off |
-| Coverage and mutants | 90%; 85% and 70% | 100% lines, 99.6% branches; 96.7% and 90% | run 10, sign-off |
+| Placed cells | about 51,000 | 62,231 with 13,551 hold buffers; 44,513 logic cells at synthesis | run 11 |
+| Outline | 184.120 x 131.520 um, frozen | 24,215.46 um2; 48.00% at the floorplan | run 11, sign-off goal and own check |
+| M7 reservation | a third of the tracks | 960 of 2,877 tracks in two channels, no wire, strap or LEF shape in them | run 11, own check |
+| Layers | M1 to M7, M8 and M9 power | signals on M2 to M7, supply pins on M9 | run 11 |
+| SLVT share | at most 25% | 0.08% (52 cells) | run 11, own check |
+| Static IR drop | 2% per rail (design margin 1.8%), 4 mW per SRAM | 1.34% on VDD, 1.39% on VSS (9.7 mV) | run 11, sign-off |
+| Power on the workload | | 65.9 mW at TT, 54.6 mW of it in the SRAMs | run 11, sign-off |
+| `clk` tree at SS | | 393 ps mean arrival, 71 ps skew, 46 ps slowest slew | run 11, sign-off |
+| Routing and DRC | no violation | 0 router markers, 0 DRC markers in 5 draws (134 of 266 windows) | run 11, sign-off |
+| Coverage and mutants | 90%; 85% and 70% | 100% lines, 99.6% branches; 96.7% and 90% | run 11, sign-off |
+
+## Closed and open
+
+Closed: the block signs off at 1.0 GHz inside the frozen outline, the
+workload completes each step in 4,066 cycles, the design margins of
+doc/specification.rst, section 11, are met (setup by 7.1 ps, hold by 0.6 ps,
+IR drop by 0.41 points), and the LEF and Liberty views in `views/` equal
+those that run 11 built (`[[rebuilt]]`). `signoff/pending` holds no row.
+The integration notes are doc/integration.rst.
+
+Open, and listed in doc/release_notes.rst, section 5: the SRAM model is
+typical only, so paths through the SRAMs, their power and the IR drop are
+estimates; the SRAMs are black boxes in DRC and LVS; DRC ran on a sample of
+windows (157 of 266 over nine draws of the same layout); one mutant survivor
+(`bpd_ring_bridge.v` lines 133 and 134) has no test, since the interface
+leaves the cycle it would need open; the hold margin is thin; the `clk` tree
+spreads 71 ps, and the worst setup path loses 67 ps to skew between the
+ungated and the gated branches. After the release commit, a proof of the
+output-stage survivor and the bench run `stepfull` (a full output buffer
+across a step boundary) were added; they change no design file, and run 11
+did not run them.
 
 ## Layout of the repository
 
@@ -70,7 +94,9 @@ The test command is:
 
 It runs the model tests, `signoff run signoff/konini_bpd.toml --only
 lock,design,bench,coverage,mutants`, the four-state Icarus run and the
-LANES = 5 check with their failure cases, the flow through placement with its
+LANES = 5 check with their failure cases, the mutant proof
+`tests/cases/proofs/output_shift.sby` with its failing task, the flow through
+placement with its
 checks, the floorplan check and its failure case, and `signoff run --early`
 on the placed database.
 
@@ -87,24 +113,8 @@ signoff/konini_bpd.toml --record` and the project's own checks
 (`scripts/final_checks.sh`: scan shift through every chain, the four-state
 run on the final netlist, the Vt mix, the floorplan targets, the M7
 channels, the three mutant proofs and the IR drop maps, each with its failure
-case). It takes about three hours at 12 threads (runs 9 and 10) and runs
+case). It takes about three hours at 12 threads (runs 9 to 11) and runs
 outside CI. Open items stand in `signoff/pending`.
 
 The constraints set no slew limit on clock paths, so there is no own clock
 slew check; sign-off judges clock slews against Liberty.
-
-## Status
-
-Signed off (run 10, commit bba7d4d), inside the frozen outline and with the
-design margins of doc/specification.rst, section 11, met: setup by 7.1 ps,
-hold by 0.6 ps, IR drop by 0.41 points. `signoff/pending` holds no row, since
-nothing fails. The LEF and Liberty views of run 10 are committed in `views/`
-and listed under `[[rebuilt]]`; `signoff run --release` on run 10's build
-passed as a trial (29 checks), and the release run from an empty build is
-still to come. Weak points that stand: the hold margin is thin;
-13,551 hold buffers, one for nearly every scan hop; the `clk` tree spreads
-71 ps, and the worst setup path loses 67 ps to skew between the ungated and
-the gated branches; figures through the SRAMs rest on the typical-only
-fakeram model with a 10% derate, and their power on the specification's
-estimate; the DRC deck ran on a sample of windows, as the command chooses;
-mutant survivors are listed in doc/verification.rst, three with proofs.
