@@ -67,7 +67,7 @@ did not run them.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review, verification |
+| `doc/` | specification, interface, integration notes, release notes, design review, verification |
 | `rtl/` | Verilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, workload generator and scheduler |
