@@ -36,12 +36,14 @@ finish: eco
 # =============================================================================
 # Hand-off views
 # =============================================================================
-# Each corner's Liberty is written in a session of its own, so that neither
-# takes the other's cell delays.
+# Each corner and mode's Liberty is written in a session of its own, so that
+# none takes another's cell delays or case analysis.
 views: finish
-	$(call stage,views_layout,$(FLOW)/6_final.odb flow/views.tcl $(BACKEND),VIEW=layout $(OPENROAD) flow/views.tcl)
-	$(call stage,views_SS,$(FLOW)/6_final.odb flow/views.tcl $(BACKEND),VIEW=SS $(OPENROAD) flow/views.tcl)
-	$(call stage,views_FF,$(FLOW)/6_final.odb flow/views.tcl $(BACKEND),VIEW=FF $(OPENROAD) flow/views.tcl)
+	$(call stage,views_layout,$(FLOW)/6_final.odb flow/views.tcl $(BACKEND),VIEW=layout MODE=func $(OPENROAD) flow/views.tcl)
+	$(call stage,views_SS,$(FLOW)/6_final.odb flow/views.tcl $(BACKEND),VIEW=SS MODE=func $(OPENROAD) flow/views.tcl)
+	$(call stage,views_FF,$(FLOW)/6_final.odb flow/views.tcl $(BACKEND),VIEW=FF MODE=func $(OPENROAD) flow/views.tcl)
+	$(call stage,views_shift_SS,$(FLOW)/6_final.odb flow/views.tcl $(BACKEND) constraints/shift.sdc,VIEW=SS MODE=shift $(OPENROAD) flow/views.tcl)
+	$(call stage,views_shift_FF,$(FLOW)/6_final.odb flow/views.tcl $(BACKEND) constraints/shift.sdc,VIEW=FF MODE=shift $(OPENROAD) flow/views.tcl)
 
 # =============================================================================
 # Own checks of the final block and sign-off

@@ -2,13 +2,18 @@
 # views.tcl    hand-off views of the final block
 # -----------------------------------------------------------------------------
 # VIEW selects one session: "layout" writes the netlist, SPEF, SDC and LEF,
-# "SS" or "FF" writes that corner's Liberty.
+# "SS" or "FF" writes that corner's Liberty in the mode that MODE names
+# (func by default, or shift).
 
 source flow/settings.tcl
-set_thread_count $thread_count
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread_count}]
 set work_dir   [expr {[info exists ::env(BACKEND_DIR)] ? $::env(BACKEND_DIR) : $flow_dir}]
 set final_name [expr {[info exists ::env(FINISH_OUTPUT)] ? $::env(FINISH_OUTPUT) : "6_final"}]
 set view       $::env(VIEW)
+set mode       [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$view ni {layout SS FF} || $mode ni {func shift} || ($view eq "layout" && $mode ne "func")} {
+  error "views.tcl: no view $view in mode $mode"
+}
 set view_dir   $work_dir/views
 file mkdir $view_dir
 
@@ -70,26 +75,30 @@ if {$view eq "layout"} {
 }
 
 # =============================================================================
-# Timing model of one corner
+# Timing model of one corner and mode
 # =============================================================================
 # The views are written from the constraints without their set_driving_cell.
 # Left in, the port driver's delay is folded into every arc from the clock
 # port, and the top would read hold from the block as better than it is.
 set corner_names [list $view]
-set mode_files   {func constraints/func.sdc}
+set mode_files   [list $mode constraints/$mode.sdc]
 source flow/backend_common.tcl
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
 source_constraints 1
 
+# The shift views keep the cell name, so that the top can bind either mode's
+# library to the same instance, and differ in the library and file name.
+set library_name [expr {$mode eq "func" ? "${design_name}_$view" : "${design_name}_${mode}_$view"}]
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/${design_name}_$view.spef
-read_spef $view_dir/${design_name}_$view.spef
-file delete $view_dir/${design_name}_$view.spef
+write_spef $view_dir/$library_name.spef
+read_spef $view_dir/$library_name.spef
+file delete $view_dir/$library_name.spef
 
-report_stage_slack view_$view
-write_timing_model -library_name ${design_name}_$view -cell_name $design_name $view_dir/${design_name}_$view.lib
+report_stage_slack view_${mode}_$view
+write_timing_model -library_name $library_name -cell_name $design_name $view_dir/$library_name.lib
 
 # write_timing_model gives the cell the summed area of its instances (14,010
 # um2 in run 10, with no closing semicolon) and lists the supplies as plain
@@ -121,6 +130,6 @@ proc finish_liberty {file area} {
 }
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-finish_liberty $view_dir/${design_name}_$view.lib \
+finish_liberty $view_dir/$library_name.lib \
   [expr {double([$die dx]) / $dbu * double([$die dy]) / $dbu}]
-stamp_view $view_dir/${design_name}_$view.lib "/*" "   " "*/"
+stamp_view $view_dir/$library_name.lib "/*" "   " "*/"

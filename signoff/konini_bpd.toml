@@ -135,11 +135,24 @@ to_ns    = "active_end_ns"
 # Hand-off views
 # =============================================================================
 # The LEF and the Liberty views are committed for the top's integration and
-# must equal those that 'make views' builds from the final database.
+# must equal those that 'make views' builds from the final database. Each
+# Liberty file is named, so that a view missing on either side fails.
 [[rebuilt]]
 committed = "views/konini_bpd.lef"
 built     = "build/flow/views/konini_bpd.lef"
 
 [[rebuilt]]
-committed = "views/konini_bpd_*.lib"
-built     = "build/flow/views/konini_bpd_*.lib"
+committed = "views/konini_bpd_SS.lib"
+built     = "build/flow/views/konini_bpd_SS.lib"
+
+[[rebuilt]]
+committed = "views/konini_bpd_FF.lib"
+built     = "build/flow/views/konini_bpd_FF.lib"
+
+[[rebuilt]]
+committed = "views/konini_bpd_shift_SS.lib"
+built     = "build/flow/views/konini_bpd_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/konini_bpd_shift_FF.lib"
+built     = "build/flow/views/konini_bpd_shift_FF.lib"
