@@ -60,7 +60,7 @@ pdn: scan
 	$(call stage,2_3_pdn,$(FLOW)/2_2_scan.odb flow/pdn.tcl $(COMMON),$(OPENROAD) flow/pdn.tcl)
 
 global_place: pdn
-	$(call stage,3_1_global,$(FLOW)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl flow/pins.tcl $(COMMON),$(OPENROAD) flow/place.tcl)
+	$(call stage,3_1_global,$(FLOW)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl flow/scan_nets.tcl flow/pins.tcl $(COMMON),$(OPENROAD) flow/place.tcl)
 
 place: global_place
 	$(call stage,3_place,$(FLOW)/3_1_global.odb flow/place_opt.tcl $(COMMON),$(OPENROAD) flow/place_opt.tcl)

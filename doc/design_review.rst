@@ -161,3 +161,84 @@ The findings are listed below.
        tracked by a register without reset.
      - ``ring`` and ``resets`` with a ring reset in mid-packet and recovery at
        the next packet.
+
+3 Release 1.1 plan
+==================
+
+The plan of release 1.1, which rebuilds the ``clk`` tree and the scan chains
+to recover the hold buffers and clock power of release 1.0, was reviewed in
+the same way. Its findings are listed below. The run records are in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Run or record that covers it
+   * - CS-1
+     - high
+     - A scan hop between two flops on one leaf, with no skew, has about
+       +14.6 ps of hold at FF. Repairing every hop to +10 ps plus the 8 to
+       12 ps that the worst paths lost from global routing to extraction
+       keeps a buffer on nearly every hop, however the chains are stitched.
+     - The loss from global routing to extraction was measured by class on
+       release 1.0 (``scripts/hold_classes.tcl``). Each class is repaired to
+       +10 ps plus the tenth percentile of its own loss: scan inputs 14 ps,
+       other data pins 15 ps, paths from ports 32 ps. Hops between leaves run
+       from the later clock to the earlier one.
+     - Hold reports by class at the tree and final stages, and hold buffers
+       by class in the release record.
+   * - CS-2
+     - high
+     - A scan hop fed straight from the previous flop has no cell for the
+       ECO to swap, so the ECO stopped at "stuck" and passed on endpoints
+       under the design margin. Its margins (+20 and +10 ps) lay below
+       release 1.0's sign-off (+27.1 and +10.6 ps).
+     - At a scan input fed straight from a flop, the launching flop becomes
+       its RVT twin where every path from it has 40 ps of setup to spare. The
+       ECO's margins are the release gate plus the offset between the ECO and
+       sign-off on release 1.0 (30 and 11 ps). Stuck with an endpoint under
+       the design margins fails the stage.
+     - The ECO log of the release run, and sign-off hold and setup at or
+       above the gate.
+   * - CS-3
+     - medium
+     - A restitch after the tree with the placement stitch as written ties
+       the new chain heads to the ``scan_in`` ports' own nets and moves
+       ``scan_out`` off its buffer, so the 34 port buffers drive nothing. A
+       restitch after the tree's hold repair leaves buffers on hops that no
+       longer exist.
+     - ``flow/restitch.tcl`` runs in the tree stage after the SRAM taps and
+       before any repair. Chain heads take the input buffer's net and chain
+       tails drive the output buffer. Buffers left without a load are removed
+       and counted. The placement stitch stays for pin placement and the CI
+       chain check.
+     - The tree stage's restitch report, sign-off's electrical check and the
+       scan shift simulation of every chain.
+   * - CS-4
+     - medium
+     - Release 1.0's hold buffers by class and its clock power were on no
+       record, and its tree figures came from two methods (sign-off 393 and
+       71 ps, the tree stage 419.7 and 79.1 ps in run 8).
+     - Both releases are measured by the same scripts on their final
+       databases (``scripts/clock_tree_report.tcl``,
+       ``scripts/hold_classes.tcl``, ``scripts/port_clocks.tcl``) and power
+       by sign-off. Release 1.0's final database of run 11 was still at hand
+       and matched its recorded SHA-256, so it was measured as built.
+     - The before-and-after table of the release record, each figure naming
+       its method.
+   * - CS-5
+     - medium
+     - Lower insertion moves the port registers' clocks earlier, so a top
+       balanced to release 1.0 loses hold at the matcher and setup on
+       ``syn_*``.
+     - The port-register insertion is treated as an interface change. It is
+       measured at SS and FF with ``scripts/port_clocks.tcl`` on both
+       releases, and the integration notes, the release notes and the views
+       are brought up to date.
+     - Port clock report of both releases in the release record, and the
+       integration notes (section 6.2).

@@ -530,3 +530,24 @@ Worst setup slack, SS, both modes       0 ps        +20 ps
 Worst hold slack, FF, both modes        0 ps        +10 ps
 Static IR drop, each rail               2.0%        1.8%
 ======================================  ==========  ==========
+
+Release 1.1 also works to the aims below, which recover the area and power
+that release 1.0 spent on its clock tree and on hold buffers. They are the
+project's own aims, not limits. Each is judged on the final database, the
+clock figures by ``scripts/clock_tree_report.tcl`` over every register clock
+pin, and power by sign-off on its workload window at TT. An aim that is
+missed is recorded with its best figure and what limits it.
+
+======================================  ====================================
+Figure                                  Aim of release 1.1
+======================================  ====================================
+Mean ``clk`` insertion, SS              300 ps or less
+``clk`` skew, SS                        40 ps or less
+Hold buffers                            4,000 or fewer
+Placed cells                            53,500 or fewer
+Power at TT                             below 65.9 mW
+Clock power at TT                       below 5.41 mW
+Setup at SS and hold at FF              no worse than +27.1 and +10.6 ps
+Static IR drop, each rail               1.8% or less
+Outline, router and DRC markers         unchanged outline, 0 markers
+======================================  ====================================

@@ -17,7 +17,8 @@ PYTHON      ?= python3
 # Global and detailed routing are separate stages, so that a change can be
 # judged at global routing before the long detailed run.
 cts: place
-	$(call stage,4_cts,$(FLOW)/3_place.odb flow/cts.tcl $(BACKEND),$(OPENROAD) flow/cts.tcl)
+	$(call stage,4_1_tree,$(FLOW)/3_place.odb flow/cts.tcl flow/restitch.tcl flow/scan_nets.tcl $(BACKEND),$(OPENROAD) flow/cts.tcl)
+	$(call stage,4_cts,$(FLOW)/4_1_tree.odb flow/cts_repair.tcl $(BACKEND),$(OPENROAD) flow/cts_repair.tcl)
 
 grt: cts
 	$(call stage,5_1_grt,$(FLOW)/4_cts.odb flow/route.tcl $(BACKEND),ROUTE_STEP=global $(OPENROAD) flow/route.tcl)

@@ -256,23 +256,31 @@ set hold_delay_cells {
 }
 
 # The smallest delay cell that covers the need and whose setup cost the pin
-# can spare, or the largest it can spare. A pin with far more setup slack
-# than that, such as a scan input, takes 10 ps over the need, so that the
-# estimates of later stages do not bring it back for a second cell.
+# can spare, or the largest it can spare.
 proc hold_delay_cell {need spare} {
-  set target [expr {$spare > 200.0 ? $need + 10.0 : $need}]
   set fitting ""
   foreach {cell delay cost} $::hold_delay_cells {
     if {$cost > $spare} break
     set fitting $cell
-    if {$delay >= $target} {
+    if {$delay >= $need} {
       return $cell
     }
   }
   return $fitting
 }
 
-proc repair_hold_at_loads {hold_margin setup_margin parasitics} {
+# Margins are given by endpoint class, since the classes lose different
+# amounts from one stage's estimate to extraction: paths from a port, scan
+# inputs (SI pins) and every other data pin.
+proc endpoint_class {path} {
+  if {[[get_property $path startpoint] is_top_level_port]} {
+    return port
+  }
+  return [expr {[string match */SI [get_full_name [get_property $path endpoint]]] ? "scan" : "data"}]
+}
+
+proc repair_hold_at_loads {hold_margins setup_margin parasitics} {
+  set hold_margin [tcl::mathfunc::max {*}[dict values $hold_margins]]
   set added 0
   set missed {}
   for {set round 0} {$round < 8} {incr round} {
@@ -280,15 +288,17 @@ proc repair_hold_at_loads {hold_margin setup_margin parasitics} {
     foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
       set pin [get_property $path endpoint]
       if {[$pin is_top_level_port]} continue
-      lappend ends [get_full_name $pin] [get_property $path slack]
+      set slack [get_property $path slack]
+      set margin [dict get $hold_margins [endpoint_class $path]]
+      if {$slack >= $margin} continue
+      lappend ends [get_full_name $pin] [expr {$margin - $slack}]
     }
     if {![llength $ends]} break
 
     set loads {}
     set chosen_pins {}
     set missed {}
-    foreach {end slack} $ends {
-      set need [expr {$hold_margin - $slack}]
+    foreach {end need} $ends {
       set pin [get_pins $end]
       set chosen ""
       for {set depth 0} {$depth < 8} {incr depth} {
@@ -348,8 +358,8 @@ proc repair_hold_at_loads {hold_margin setup_margin parasitics} {
       global_route -end_incremental
     }
     estimate_parasitics $parasitics
-    puts [format "HOLD: round %d, %d endpoints within %.0f ps, %d buffers, %d without setup to spare" \
-      $round [expr {[llength $ends] / 2}] $hold_margin [dict size $loads] [llength $missed]]
+    puts [format "HOLD: round %d, %d endpoints within their margins (%s), %d buffers, %d without setup to spare" \
+      $round [expr {[llength $ends] / 2}] $hold_margins [dict size $loads] [llength $missed]]
   }
   puts "HOLD: $added buffers in front of single loads, [llength $missed] endpoints left: [lrange $missed 0 9]"
 }

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# cts.tcl    clock trees, SRAM clock taps and post-tree repair
+# cts.tcl    clock trees, SRAM clock taps and scan restitch
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -10,6 +10,7 @@ file mkdir $report_dir
 
 read_db $work_dir/3_place.odb
 source flow/backend_common.tcl
+source flow/scan_nets.tcl
 source_constraints 0
 estimate_parasitics -placement
 report_stage_slack place
@@ -108,6 +109,127 @@ foreach inst [$block getInsts] {
 puts "CTS: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
 # =============================================================================
+# Clock gates at their registers
+# =============================================================================
+# Each gate sits at the centre of what it drives, so that a gated branch is
+# as shallow as the ungated one. A gate of up to 24 registers drives them
+# itself. A larger one drives leaf buffers, one for each cluster of about 16
+# registers, and sits among them. The builder leaves these nets alone: left
+# to it, a gated branch got a tree of its own below the gate, and the other
+# branches were then balanced to the deepest one with delay chains (eleven
+# BUFx16f on the ungated registers of release 1.0).
+set gate_direct_max  24
+set gate_leaf_size   16
+set gate_leaf_buffer BUFx12_ASAP7_75t_L
+set gate_masters {
+  12 ICGx2_ASAP7_75t_L
+  24 ICGx4_ASAP7_75t_L
+}
+set large_gate_master ICGx8DC_ASAP7_75t_L
+
+# Plain k-means on the sink locations, seeded in order of x
+proc cluster_sinks {points count} {
+  set sorted [lsort -integer -index 1 $points]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    set seed [lindex $sorted [expr {int(($index + 0.5) * [llength $points] / $count)}]]
+    lappend centres [lrange $seed 1 2]
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      lassign $point iterm x y
+      set best 0
+      set best_distance 1e30
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $centres $index] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $index
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set centres {}
+    foreach group $groups {
+      lappend centres [centre_of $group]
+    }
+  }
+  return [list $groups $centres]
+}
+
+proc centre_of {points} {
+  if {![llength $points]} {
+    return {0 0}
+  }
+  set total_x 0
+  set total_y 0
+  foreach point $points {
+    incr total_x [lindex $point 1]
+    incr total_y [lindex $point 2]
+  }
+  return [list [expr {$total_x / [llength $points]}] [expr {$total_y / [llength $points]}]]
+}
+
+set db [ord::get_db]
+set built_nets {}
+set leaf_index 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  if {![llength $points]} continue
+  lappend built_nets $gated_net
+
+  if {[llength $points] <= $gate_direct_max} {
+    $inst setLocation {*}[centre_of $points]
+    foreach {limit master} $gate_masters {
+      if {[llength $points] <= $limit} {
+        $inst swapMaster [$db findMaster $master]
+        break
+      }
+    }
+    continue
+  }
+
+  set count [expr {([llength $points] + $gate_leaf_size - 1) / $gate_leaf_size}]
+  lassign [cluster_sinks $points $count] groups centres
+  set leaves {}
+  foreach group $groups centre $centres {
+    if {![llength $group]} continue
+    set leaf [odb::dbInst_create $block [$db findMaster $gate_leaf_buffer] gate_leaf_$leaf_index]
+    set leaf_net [odb::dbNet_create $block gate_leaf_${leaf_index}_net]
+    incr leaf_index
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $gated_net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $leaf setLocation {*}$centre
+    $leaf setPlacementStatus PLACED
+    lappend built_nets $leaf_net
+    lappend leaves [list $leaf {*}$centre]
+  }
+  $inst setLocation {*}[centre_of $leaves]
+  $inst swapMaster [$db findMaster $large_gate_master]
+}
+global_connect
+detailed_placement
+foreach net $built_nets {
+  cts::set_skip_clock_nets $net
+}
+puts "CTS: [llength $built_nets] gated nets built at their gates, $leaf_index leaf buffers"
+
+# =============================================================================
 # Trees
 # =============================================================================
 # LVT buffers, with the root strong enough for the trunk from the south edge
@@ -135,17 +257,28 @@ source_constraints 1
 estimate_parasitics -placement
 
 # =============================================================================
-# SRAM clock taps
+# Branch balance
 # =============================================================================
-# Each macro gets its own buffer beside its clock pin, fed from the tree net
-# whose arrival at FF, plus the buffer, lands closest to the register mean
-# less the early offset. Nets further away cost a little per micron, so that
-# a tap is near and a long wire does not eat the gain.
-set tap_buffer       BUFx6f_ASAP7_75t_L
-set tap_buffer_delay 12.0
-set tap_early        35.0
-set tap_cost_per_um  0.5
-set tap_scene        func_FF
+# The builder sees the gates as its sinks and cannot see the gate and leaf
+# below them, so it balances the gates' clock pins rather than their
+# registers. The large gates then come out late by their leaf level, and it
+# delays its tree of ungated registers to meet the gates' clock pins. The
+# target is the mean arrival at SS of the registers of the small gates, which
+# drive them directly. Each large gate, and the root of the ungated tree,
+# whose registers arrive more than the tolerance off the target is fed again
+# through a tap buffer beside it, from the tree net whose arrival puts its
+# registers closest to the target. Later passes move the tap's input, since
+# each tap loads the net it hangs on and shifts everything below that net.
+# Nets further away cost 1.2 ps a micron, because a long tap wire comes out
+# later than its estimate (at 0.3 ps a micron the registers spread by 106 ps
+# at SS against 95 ps). Moving the small gates and the ungated leaves as well
+# spread them by 166 ps.
+set balance_tolerance 8.0
+set balance_cost_um   1.2
+set balance_scene     func_SS
+set balance_buffer    BUFx12f_ASAP7_75t_L
+set balance_delay     22.0
+set balance_passes    3
 
 proc clock_arrival_ps {pin_name scene} {
   sta::worst_slack_cmd max
@@ -160,6 +293,162 @@ proc clock_arrival_ps {pin_name scene} {
   }
   return $found
 }
+
+# Registers below a net, through buffers but not through gates
+proc registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival_ps {registers scene} {
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [clock_arrival_ps $register/CLK $scene]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+set core_entry [[[$block findBTerm $core_clock_port] getNet] getITerms]
+set core_root_net [[[[lindex $core_entry 0] getInst] findITerm Y] getNet]
+set balance_master [$db findMaster $balance_buffer]
+set balance_index 0
+
+# Heads: the large gates, and the root of the builder's tree of ungated
+# registers, which it delays to meet the gates' clock pins
+proc balance_heads {} {
+  set heads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set registers [registers_below [[$inst findITerm GCLK] getNet]]
+      if {[llength $registers] <= $::gate_direct_max} continue
+      lappend heads [list $inst [$inst findITerm CLK] $registers]
+    } elseif {[string match clkbuf_regs_* [$inst getName]] && [clock_port [$inst findITerm A]] eq $::core_clock_port} {
+      lappend heads [list $inst [$inst findITerm A] [registers_below [[$inst findITerm Y] getNet]]]
+    }
+  }
+  return $heads
+}
+
+proc small_gate_mean {} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set registers [registers_below [[$inst findITerm GCLK] getNet]]
+    if {![llength $registers] || [llength $registers] > $::gate_direct_max} continue
+    set total [expr {$total + [mean_arrival_ps $registers $::balance_scene] * [llength $registers]}]
+    incr count [llength $registers]
+  }
+  return [expr {$total / $count}]
+}
+
+for {set pass 0} {$pass < $balance_passes} {incr pass} {
+  set target [small_gate_mean]
+  set sources {}
+  foreach driver [clock_buffers_below $core_root_net 0] {
+    if {[regexp {^(gate_leaf_|sram_clock_tap_|balance_tap_)} [$driver getName]]} continue
+    set arrival [clock_arrival_ps [$driver getName]/Y $balance_scene]
+    if {$arrival ne ""} {
+      lappend sources [list $driver $arrival]
+    }
+  }
+
+  set heads [balance_heads]
+  set moved 0
+  foreach head $heads {
+    lassign $head inst head_pin registers
+    set mean [mean_arrival_ps $registers $balance_scene]
+    if {abs($mean - $target) <= $balance_tolerance} continue
+
+    # A head already behind its tap moves the tap's input
+    set tap ""
+    foreach iterm [[$head_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match balance_tap_* [[$iterm getInst] getName]]} {
+        set tap [$iterm getInst]
+      }
+    }
+    if {$tap ne ""} {
+      set tap_arrival [clock_arrival_ps [$tap getName]/A $balance_scene]
+      set wanted [expr {$tap_arrival - ($mean - $target)}]
+      set delay 0.0
+    } else {
+      set wanted [expr {[clock_arrival_ps [$inst getName]/[[$head_pin getMTerm] getName] $balance_scene] - ($mean - $target)}]
+      set delay $balance_delay
+    }
+
+    lassign [$inst getLocation] x y
+    set best {}
+    set best_cost 1e30
+    foreach source $sources {
+      lassign $source driver arrival
+      if {$driver eq $inst} continue
+      lassign [$driver getLocation] dx dy
+      set distance [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+      set cost [expr {abs($arrival + $delay - $wanted) + $balance_cost_um * $distance}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $driver
+      }
+    }
+    if {$best eq ""} continue
+    set source_net [[$best findITerm Y] getNet]
+    if {$tap ne ""} {
+      set tap_input [$tap findITerm A]
+      if {[$tap_input getNet] eq $source_net} continue
+      $tap_input disconnect
+      $tap_input connect $source_net
+    } else {
+      set tap_name balance_tap_$balance_index
+      set buffer [odb::dbInst_create $block $balance_master $tap_name]
+      set tap_net [odb::dbNet_create $block ${tap_name}_net]
+      incr balance_index
+      $tap_net setSigType CLOCK
+      $head_pin disconnect
+      [$buffer findITerm A] connect $source_net
+      [$buffer findITerm Y] connect $tap_net
+      $head_pin connect $tap_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "CTS: balance pass %d, target %.1f ps at %s, %d of %d heads fed again, %d taps" \
+    $pass $target $balance_scene $moved [llength $heads] $balance_index]
+}
+report_clock_tree balanced
+
+# =============================================================================
+# SRAM clock taps
+# =============================================================================
+# Each macro gets its own buffer beside its clock pin, fed from the tree net
+# whose arrival at FF, plus the buffer, lands closest to the register mean
+# less the early offset. Nets further away cost a little per micron, so that
+# a tap is near and a long wire does not eat the gain.
+set tap_buffer       BUFx6f_ASAP7_75t_L
+set tap_buffer_delay 12.0
+set tap_early        35.0
+set tap_cost_per_um  0.5
+set tap_scene        func_FF
+
 
 proc register_mean_ps {clock_name scene} {
   set total 0.0
@@ -227,36 +516,13 @@ foreach entry $sram_clocks {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# =============================================================================
+# Scan chains by clock branch
+# =============================================================================
+source flow/restitch.tcl
+detailed_placement
+estimate_parasitics -placement
 report_clock_tree cts
 report_stage_slack cts
 write_db $work_dir/4_1_tree.odb
-
-# =============================================================================
-# Post-tree repair
-# =============================================================================
-# Both corners are loaded, so setup is repaired at SS and hold at FF. The
-# setup margin covers what global routing and extraction took from run 8's
-# slack. Hold buffers keep clear of paths within that margin.
-set setup_margin 30
-set hold_margin  15
-
-repair_design
-repair_timing -setup \
-  -setup_margin $setup_margin \
-  -repair_tns 100 \
-  -max_buffer_percent 30 \
-  -verbose
-detailed_placement
-estimate_parasitics -placement
-repair_hold_at_loads $hold_margin $setup_margin -placement
-check_placement -verbose
-
-report_clock_tree cts_repaired
-report_stage_slack cts_repaired
-report_flavours cts
-report_hold_buffers cts
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/cts_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/cts_hold.rpt
-report_design_area
-
-write_db $work_dir/4_cts.odb

@@ -9,8 +9,12 @@
 #   setup  LVT cells on a failing path become SLVT (faster),
 #   hold   one LVT cell on a failing path becomes RVT (slower), taken from
 #          the end of the path, and only where its setup slack can spare it.
-# Registers and clock gates keep their flavour, so no launch or capture time
-# moves. With nothing to repair the routed database passes on unchanged.
+#          A scan input fed straight from the previous flop of its chain has
+#          no such cell, so the launching flop itself becomes RVT where every
+#          path from it has setup to spare.
+# Clock gates keep their flavour, and a register changes only as such a
+# launching flop, so no capture time moves. With nothing to repair the routed
+# database passes on unchanged.
 #
 # OpenSTA cannot expand a path again once a cell on it has been replaced, so
 # each session makes one round of swaps from one timing run, and
@@ -63,13 +67,19 @@ report_flavours eco_round_$round
 # =============================================================================
 # Settings
 # =============================================================================
-# Margins in ps over the extracted timing of this session, equal to the
-# design margins of the specification (section 11). The SLVT share stays well
-# under the 25% limit of the specification.
-set setup_margin     20.0
-set hold_margin      10.0
-set hold_setup_spare 40.0
-set slvt_ceiling     0.15
+# Margins in ps over the extracted timing of this session. They are the
+# release gate of the specification (section 11), setup +27.1 and hold +10.6,
+# plus the offset between this session and sign-off on release 1.0's layout:
+# this session read setup 1.9 ps above sign-off and hold 0.6 ps below it. An
+# endpoint under the design margins (+20 and +10) that no swap mends fails
+# the stage. The SLVT share stays well under the 25% limit of the
+# specification.
+set setup_margin        30.0
+set hold_margin         11.0
+set setup_design_margin 20.0
+set hold_design_margin  10.0
+set hold_setup_spare    40.0
+set slvt_ceiling        0.15
 
 set swap_log [open $report_dir/eco_swaps.txt [expr {$round == 1 ? "w" : "a"}]]
 if {$round == 1} {
@@ -173,9 +183,15 @@ puts "ECO: [llength $slew_drivers] drivers of pins within [expr {320 - $slew_lim
 # =============================================================================
 # A search drops the paths of the one before it, so each set is read out
 # before the next is searched.
+set under_design 0
 set setup_paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
   -slack_max $setup_margin]
 set setup_count [llength $setup_paths]
+foreach path $setup_paths {
+  if {[get_property $path slack] < $setup_design_margin} {
+    incr under_design
+  }
+}
 
 # Setup: every LVT cell of a failing path becomes SLVT, while the SLVT share
 # stays under its ceiling
@@ -205,6 +221,9 @@ set hold_count [llength $hold_paths]
 set hold_ends {}
 foreach path $hold_paths {
   lappend hold_ends [get_full_name [get_property $path endpoint]]
+  if {[get_property $path slack] < $hold_design_margin} {
+    incr under_design
+  }
 }
 unset hold_paths
 
@@ -231,6 +250,13 @@ foreach end $hold_ends {
     set inst [get_cells -of_objects $driver]
     set name [get_full_name $inst]
     set master [get_name [$inst cell]]
+    if {[regexp {^SDF} $master] && [string match */SI $end] && $depth == 0} {
+      if {$name ni $hold_cells && [twin_master $master R] ne "" \
+          && [setup_spare $inst] >= $hold_setup_spare} {
+        lappend hold_cells $name
+      }
+      break
+    }
     if {[regexp {^(SDF|DFF|ICG|fakeram)} $master]} break
     if {$name ni $setup_cells && $name ni $hold_cells \
         && [twin_master $master R] ne "" && [setup_spare $inst] >= $hold_setup_spare} {
@@ -275,6 +301,7 @@ if {$setup_count + $hold_count + $slew_swaps == 0} {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/eco_hold.rpt
 } elseif {$setup_swaps + $hold_swaps + $slew_swaps == 0} {
   puts "ECO: stuck, no cell left to swap on the endpoints within margin"
+  puts "ECO: $under_design endpoints under the design margins"
 }
 lassign [cell_count] total slvt
 puts [format "ECO: %d cells to SLVT for setup, %d for slew, %d cells to RVT; SLVT share %.2f%%" \

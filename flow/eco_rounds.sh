@@ -3,8 +3,9 @@
 # eco_rounds.sh    rounds of the flavour-swap ECO, one OpenROAD session each
 # -----------------------------------------------------------------------------
 # Runs flow/eco.tcl until a round finds nothing within its margins, or no cell
-# is left to swap, or the last round has run. Misses that are left pass on to
-# sign-off, which lists them; the stage fails only when a session fails.
+# is left to swap, or the last round has run. Endpoints between the design
+# margins and the ECO's own pass on to sign-off. The stage fails when a
+# session fails or when it ends with an endpoint under the design margins.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,7 +33,11 @@ for round in $(seq 1 "$rounds"); do
     exit 0
   fi
   if grep -q "^ECO: stuck" "$log"; then
-    echo "ECO: endpoints left within margin that no flavour swap mends; sign-off judges them"
+    if ! grep -q "^ECO: 0 endpoints under the design margins" "$log"; then
+      echo "ECO: stuck with endpoints under the design margins"
+      exit 1
+    fi
+    echo "ECO: endpoints left within the ECO margins that no flavour swap mends; none under the design margins"
     exit 0
   fi
 done

@@ -45,10 +45,12 @@ if {$route_step eq "global"} {
   estimate_parasitics -global_routing
   report_stage_slack grt
 
-  # Repair on routed wire estimates. Extraction took about 8 ps of hold
-  # slack from these estimates in run 8, and setup came out close to them.
+  # Repair on routed wire estimates, each class of hold endpoint to the
+  # design margin plus what that class lost from here to extraction on
+  # release 1.0's layout (see cts.tcl). Setup came out close to these
+  # estimates.
   set setup_margin 30
-  set hold_margin  20
+  set hold_margins {scan 14 data 15 port 32}
 
   repair_design
   global_route -start_incremental
@@ -66,7 +68,7 @@ if {$route_step eq "global"} {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
   estimate_parasitics -global_routing
-  repair_hold_at_loads $hold_margin $setup_margin -global_routing
+  repair_hold_at_loads $hold_margins $setup_margin -global_routing
 
   estimate_parasitics -global_routing
   check_placement -verbose

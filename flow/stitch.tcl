@@ -3,52 +3,13 @@
 # -----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
+source flow/scan_nets.tcl
 
 # =============================================================================
 # Clock domains
 # =============================================================================
 # A flop belongs to the clock port that its clock pin traces back to, through
 # clock gates, buffers and inverters.
-proc net_driver {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list pin $iterm]
-    }
-  }
-  return {}
-}
-
-proc clock_port {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    lassign [net_driver $net] kind driver
-    if {$kind eq "port"} {
-      return $driver
-    }
-    if {$kind ne "pin"} {
-      return ""
-    }
-    set inst   [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set iterm [$inst findITerm CLK]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set iterm [$inst findITerm A]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
 set domains [dict create $core_clock_port {} $ring_clock_port {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -99,16 +60,6 @@ lappend chains [chain_order [dict get $domains $ring_clock_port]]
 # =============================================================================
 # Stitching
 # =============================================================================
-proc output_net {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set inst [$iterm getInst]
-    set net [odb::dbNet_create [$inst getBlock] "[$inst getName]_scan_out"]
-    $iterm connect $net
-  }
-  return $net
-}
-
 # The scan outputs were tied low in the netlist. The tie cell and its net go
 # once the port has left them.
 proc move_port {bterm net} {

@@ -30,7 +30,7 @@ sdc  = ["constraints/shift.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_out*", "scan_in*"]
 stage  = "layout"
-reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
+reason = "flops are swapped for scan flops after the floorplan, and the chains are stitched after global placement and again by clock branch once the clock tree is built"
 
 # =============================================================================
 # Clock-domain crossings
