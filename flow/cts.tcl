@@ -113,7 +113,8 @@ puts "CTS: [llength $sram_clocks] SRAM clock pins taken off the tree"
 # =============================================================================
 # Each gate sits at the centre of what it drives, so that a gated branch is
 # as shallow as the ungated one. A gate of up to 24 registers drives them
-# itself. A larger one drives leaf buffers, one for each cluster of about 16
+# itself, on ICGx4: on ICGx2, eleven registers saw up to 108 ps of clock slew
+# at SS and 73 ps at TT, over the 60 ps limit of sign-off. A larger one drives leaf buffers, one for each cluster of about 16
 # registers, and sits among them. The builder leaves these nets alone: left
 # to it, a gated branch got a tree of its own below the gate, and the other
 # branches were then balanced to the deepest one with delay chains (eleven
@@ -122,7 +123,6 @@ set gate_direct_max  24
 set gate_leaf_size   16
 set gate_leaf_buffer BUFx12_ASAP7_75t_L
 set gate_masters {
-  12 ICGx2_ASAP7_75t_L
   24 ICGx4_ASAP7_75t_L
 }
 set large_gate_master ICGx8DC_ASAP7_75t_L
