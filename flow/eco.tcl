@@ -9,9 +9,10 @@
 #   setup  LVT cells on a failing path become SLVT (faster),
 #   hold   one LVT cell on a failing path becomes RVT (slower), taken from
 #          the end of the path, and only where its setup slack can spare it.
-#          A scan input fed straight from the previous flop of its chain has
-#          no such cell, so the launching flop itself becomes RVT where every
-#          path from it has setup to spare.
+#          A scan input fed from the previous flop of its chain, straight
+#          or through a delay cell that is already RVT, has no such cell
+#          left, so the launching flop itself becomes RVT where every path
+#          from it has setup to spare.
 # Clock gates keep their flavour, and a register changes only as such a
 # launching flop, so no capture time moves. With nothing to repair the routed
 # database passes on unchanged.
@@ -250,7 +251,7 @@ foreach end $hold_ends {
     set inst [get_cells -of_objects $driver]
     set name [get_full_name $inst]
     set master [get_name [$inst cell]]
-    if {[regexp {^SDF} $master] && [string match */SI $end] && $depth == 0} {
+    if {[regexp {^SDF} $master] && [string match */SI $end]} {
       if {$name ni $hold_cells && [twin_master $master R] ne "" \
           && [setup_spare $inst] >= $hold_setup_spare} {
         lappend hold_cells $name
