@@ -192,3 +192,27 @@ the sign-off command, and each is stated where its figures are used.
    * - Views in func mode
      - The Liberty views carry no shift-mode timing and no hold arc at the
        resets (section 4).
+
+6 Release 1.1, in preparation
+=============================
+
+Release 1.1 keeps release 1.0's RTL, constraints, placement and testbench,
+and rebuilds the ``clk`` tree, the scan chains after the tree and the hold
+repair (``runs/r12_clock_scan.rst``). Release 1.0 stays buildable: run 11
+rebuilt it from commit ``a863d59`` byte for byte, and its final database of
+run 11 is the baseline of every comparison in that record.
+
+Release 1.1 is an interface change. Its ``clk`` tree reaches the port
+registers 107.6 ps earlier at SS and 63.6 ps earlier at FF than release
+1.0's, with a wider spread (integration notes, section 6.2). A top that was
+balanced to release 1.0 must balance the clock to each copy again from
+release 1.1's views. The views of release 1.1 add Liberty files of the
+``shift`` mode at SS and FF (``konini_bpd_shift_SS.lib`` and
+``konini_bpd_shift_FF.lib``, same cell name, library names with
+``_shift``). Read on run 13's build, they carry the scan ports' arcs and
+hold arcs at both resets, and no arc on ``scan_en`` or ``test_mode``, which
+both modes hold by case analysis. They are committed with the release
+build, together with the SHA-256 of each view.
+
+The trial build of run 13 passed every check but the port-register skew on
+``clk`` and ``rebuilt``. Release 1.1 is not released.

@@ -123,3 +123,21 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - 0
      - 8,503
      - ``r11_release.rst``
+   * - 12
+     - make signoff, release 1.1 flow, SIGNOFF FAIL (clock slew, rebuilt)
+     - +39.5
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 7,413
+     - ``r12_clock_scan.rst``
+   * - 13
+     - make signoff, ICGx4 at small gates, SIGNOFF FAIL (port skew, rebuilt)
+     - +41.3
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 7,443
+     - ``r12_clock_scan.rst``

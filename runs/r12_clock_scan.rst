@@ -165,7 +165,7 @@ Global route overflow                0                    0
 ===================================  ===================  ===================
 
 ``scripts/hold_classes.tcl`` on the global-routed database divides the
-5,324 hold buffers as follows (``r12/hold_classes_grt.txt``).
+5,324 hold buffers as follows (``r12/run12_hold_classes_grt.txt``).
 
 ============================  =======  =====  =====  =====  =====
 Endpoint class                Buffers  HB1    HB2    HB3    HB4
@@ -184,3 +184,143 @@ aim of 4,000 hold buffers therefore cannot be met at the design margin with
 this netlist: the data class alone holds 3,553 at +15 ps, and the scan hops
 that the tree leaves under +14 ps add about 1,770. The reachable count at
 these margins is about 5,300.
+
+Run 12 sign-off
+===============
+
+Detailed routing took 1,745 s against release 1.0's 6,358 s and ended with 0
+violations. The ECO reached setup +39.5 ps and hold +11.1 ps in one round of
+swaps: 12 cells to SLVT for setup, 1 for slew and 70 to RVT for hold, 4 of
+them launching flops of scan hops. ``make signoff`` then gave::
+
+   SIGNOFF FAIL konini_bpd (not signed off): 26 passed; failed: clocks,
+   rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 72.841 ps (at most 60),
+           g_bank[2].u_bank.g_entry[4].nxt_state_q[1]_reg/CLK;
+           1061 of 10026 pins over
+
+``rebuilt`` fails as it must: the committed views are still release 1.0's,
+and the shift views were not yet committed. The slew failure is a fault of
+the new tree. The bank-entry gates drove their eleven registers from ICGx2,
+which gave up to 108 ps of clock slew at SS, while the ICGx4 gates of 13 to
+24 registers read 30 to 60 ps. Every gate of up to 24 registers now drives
+them on ICGx4 (commit ``35e78f8``), and run 13 builds that flow. Every other
+check passed, among them ``slack``, ``equiv``, ``lvs``, ``drc``, ``ir`` and
+``power``, and the scan shift simulation of all 17 restitched chains passed
+among the own checks.
+
+Run 13
+======
+
+Run 13 is ``make signoff`` in a clean clone at commit ``35e78f8``, which
+drives the small gates' registers from ICGx4, with ``build/`` linked to an
+empty folder and 12 threads. The slowest register clock pin at the tree
+stage read 60.8 ps at SS (run 12: up to 108 ps). Global routing left setup
+at +29.2 ps and hold at +14.0 ps, with 53,329 cells and 5,921 hold buffers.
+
+The ECO then stopped, as it now must::
+
+   ECO: round 3, 0 setup and 4 hold endpoints within margin
+   ECO: stuck, no cell left to swap on the endpoints within margin
+   ECO: 2 endpoints under the design margins
+   ECO: stuck with endpoints under the design margins
+
+The stage's failure had been seen once before, on a damaged copy of the
+ECO run on release 1.0's routed database with the hold design margin raised
+to 20 ps and every swap barred (``ECO: 1042 endpoints under the design
+margins``, exit 1). With its own settings the ECO took release 1.0's routed
+database to setup +37.0 ps and hold +11.1 ps in two rounds. In run 13 both
+endpoints were scan hops across branches at +8.7 ps of hold at FF, from
+``g_bank[9]`` entries (clock at 153 ps) to ``g_bank[4]`` entries (186 ps).
+Their HB1 was already RVT from round 1, so the walk reached the launching
+flop one cell back, where the flop swap was not allowed. Commit ``4ff1809``
+allows it there, and ``make signoff`` was run again in the same clone after
+``git pull``, so the stages up to detailed routing stood as built and the ECO
+and everything after it ran again.
+
+The tool's own lines for run 13 were::
+
+   SIGNOFF FAIL konini_bpd (not signed off): 26 passed; failed: clocks,
+   rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+   FAIL  clocks       14 of 16 items passed
+           fail port_skew/func/SS/clk: 0.062995 ns (at most 0.05),
+           u_intake.pending_q[35]_reg/CLK at 0.2028, mean 0.2658;
+           11 of 235 port registers over
+           fail port_skew/func/TT/clk: 0.052814 ns (at most 0.05),
+           u_intake.pending_q[35]_reg/CLK at 0.1473, mean 0.2001;
+           3 of 235 port registers over
+
+The clock slew of run 12 is mended (47.2 ps at TT, release 1.0: 46.5 ps).
+``rebuilt`` fails because the committed views are still release 1.0's, and
+the views of run 13 were not committed, since the flow changes again. The
+port skew is a new fault of the tree. By ``scripts/port_clocks.tcl`` the 14
+earliest ``clk`` port registers (``r12/port_clocks.txt``) are all
+``pending_q`` registers of the intake's pending gate, the ``syn_data`` input
+registers and three chain tails among them. That gate drives 15 leaves over
+the intake's whole area from one ICGx8DC, whose clock net reached 184 ps of
+slew at SS in run 12, and its registers spread 45.5 ps inside the branch.
+The balance feeds such a gate towards the mean of its registers, so the
+early half of that branch lands more than 50 ps ahead of the mean of the
+port registers. It is open. The gate needs a second buffer level or a
+tighter cluster of its leaves before the balance, and a bound on the spread
+of a port register branch, judged at the tree stage with the port skew of
+sign-off's method.
+
+Every other check passed, and all 16 own checks passed, the scan shift
+simulation of the 17 restitched chains among them. The figures of run 13
+against release 1.0 are listed below. Power is sign-off's on its workload
+window at TT. The tree figures are ``scripts/clock_tree_report.tcl`` on the
+final database with its SPEF (late arrival with the 5% derate), and the
+hold buffers are ``scripts/hold_classes.tcl`` on the same database.
+
+===================================  =====================  =====================  ================
+Figure                               Release 1.0 (run 11)   Run 13                 Aim of 1.1
+===================================  =====================  =====================  ================
+Placed cells                         62,231                 53,354                 53,500, met
+Hold buffers                         13,551                 5,921                  4,000, missed
+- scan hop within one branch         2,738                  1,428
+- scan hop across branches           7,280                  381
+- scan hop from a port               25                     29
+- data pin                           3,508                  4,083
+Cell area                            8,503.0 um2            7,442.5 um2
+``clk`` mean insertion, SS           422.8 ps               287.2 ps               300 ps, met
+``clk`` skew, SS                     76.9 ps                109.5 ps               40 ps, missed
+``clk`` mean insertion, skew, FF     257.5, 53.7 ps         175.3, 77.9 ps
+Longest single-fanout chain          12 buffers (251 ps)    1 buffer
+Sign-off mean arrival, skew at SS    392.9, 71.2 ps         265.8, 101.9 ps
+Clock slew at TT (sign-off)          46.5 ps                47.2 ps
+Power at TT                          65.88 mW               64.07 mW               below 65.9, met
+Clock power at TT                    5.41 mW                3.66 mW                below 5.41, met
+Setup at SS, func and shift          +27.1, +804.9 ps       +41.3, +810.7 ps       +27.1, met
+Hold at FF, func and shift           +10.6, +10.6 ps        +11.2, +11.2 ps        +10.6, met
+Setup at TT and FF (func)            +188.4, +260.0 ps      +192.1, +268.0 ps
+Hold at SS and TT (func)             +32.3, +22.6 ps        +28.1, +17.8 ps
+Static IR drop, VDD and VSS          1.34%, 1.39%           1.35%, 1.40%           1.8%, met
+Wire length (sign-off)               363,390 um             374,576 um
+Detailed routing time                6,358 s                1,805 s
+Router and DRC markers               0, 0                   0, 0                   0, met
+===================================  =====================  =====================  ================
+
+The ``clk`` port registers' insertion falls by 107.6 ps at SS and 63.6 ps at
+FF, which the integration notes (section 6.2) give as an interface change.
+The shift views of run 13 carry hold arcs at both resets and the scan ports'
+arcs (``r12/read_views_run13.txt``), and still no arc on ``scan_en`` or
+``test_mode``, which both modes hold by case analysis. The FF hold arc on
+``syn_valid`` falls from 192.1 to 102.5 ps with the lower insertion.
+
+Open after run 13
+=================
+
+- The port skew fault above, and with it release 1.1's release build.
+- The ``clk`` skew aim of 40 ps. Nine variants of the tree, three of them
+  different methods (the builder's own balance, gates at their registers
+  with a leaf level, and the branch balance), left the spread between 94 and
+  168 ps at the tree stage. The limit is inside the kinds of branch: the 256
+  small gates' clock pins on the builder's tree spread about 50 ps, and the
+  builder's tree of ungated registers spreads 58 ps inside itself.
+- The hold buffer aim of 4,000. Derived from the classes of run 12 above,
+  about 5,300 are reachable at the design margins with this netlist, and run
+  13 needs 5,921, of them 4,083 on data pins.
+- The tree stage takes 1,888 s, most of it in the balance passes, which time
+  every small gate's registers in each pass.

@@ -21,6 +21,29 @@ are doc/release_notes.rst, with the SHA-256 of each built view, and the run
 record is runs/r11_release.rst. Every figure below is run 11's unless a
 bench run is named. Run 11 reproduced run 10's final database byte for byte.
 
+## Release 1.1, in preparation
+
+Release 1.1 rebuilds the `clk` tree around its clock gates, stitches the scan
+chains again by clock branch after the tree, repairs hold by endpoint class,
+and adds Liberty views of the `shift` mode. The RTL, the constraints and the
+placement are release 1.0's. The testbench is locked to release 1.0's
+(`tb/` and the bench's vector folders under `tests/cases`). Its trial builds
+are runs 12 and 13 (runs/r12_clock_scan.rst). Run 13 reached SIGNOFF FAIL on
+two items, both open: sign-off's port-register skew limit on `clk` (63.0 ps
+at SS against 50 ps, 11 of 235 port registers, the earliest of them all in
+the intake's pending gate by scripts/port_clocks.tcl) and `rebuilt`, since the committed views
+are still release 1.0's. Every other check passed. Its figures against
+release 1.0 are below.
+
+| Figure | Release 1.0 (run 11) | Run 13 |
+|---|---|---|
+| Placed cells | 62,231 | 53,354 |
+| Hold buffers | 13,551 | 5,921 |
+| `clk` mean insertion, skew at SS (scripts/clock_tree_report.tcl) | 422.8 ps, 76.9 ps | 287.2 ps, 109.5 ps |
+| Setup at SS, hold at FF | +27.1 ps, +10.6 ps | +41.3 ps, +11.2 ps |
+| Power, clock power at TT | 65.88 mW, 5.41 mW | 64.07 mW, 3.66 mW |
+| Detailed routing time | 6,358 s | 1,805 s |
+
 ## Targets and results
 
 | Target | Limit | Result | Source |
