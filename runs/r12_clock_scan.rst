@@ -260,12 +260,15 @@ earliest ``clk`` port registers (``r12/port_clocks.txt``) are all
 registers and three chain tails among them. That gate drives 15 leaves over
 the intake's whole area from one ICGx8DC, whose clock net reached 184 ps of
 slew at SS in run 12, and its registers spread 45.5 ps inside the branch.
-The balance feeds such a gate towards the mean of its registers, so the
-early half of that branch lands more than 50 ps ahead of the mean of the
-port registers. It is open. The gate needs a second buffer level or a
-tighter cluster of its leaves before the balance, and a bound on the spread
-of a port register branch, judged at the tree stage with the port skew of
-sign-off's method.
+``scripts/clock_tree_report.tcl`` on run 13's final database puts the
+whole branch early, not only its early half: its registers arrive at 241.8
+ps on average at SS (218.2 to 257.2), against 287.2 ps for all registers.
+The balance had set the gate's clock pin at 109.4 ps on placement
+estimates, and the gate's long clock net came out about 40 ps faster once
+routed and extracted. It is open. The large gates' clock nets need a buffer
+level or tighter leaves, so that their estimate holds, and the balance needs
+checking again on routed wire estimates, with the port skew of sign-off's
+method.
 
 Every other check passed, and all 16 own checks passed, the scan shift
 simulation of the 17 restitched chains among them. The figures of run 13
