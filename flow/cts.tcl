@@ -111,21 +111,25 @@ puts "CTS: [llength $sram_clocks] SRAM clock pins taken off the tree"
 # =============================================================================
 # Clock gates at their registers
 # =============================================================================
-# Each gate sits at the centre of what it drives, so that a gated branch is
-# as shallow as the ungated one. A gate of up to 24 registers drives them
+# Each gate sits at the centre of what it drives, so that every gated branch
+# is as shallow as the ungated one. A gate of up to 24 registers drives them
 # itself, on ICGx4: on ICGx2, eleven registers saw up to 108 ps of clock slew
-# at SS and 73 ps at TT, over the 60 ps limit of sign-off. A larger one drives leaf buffers, one for each cluster of about 16
-# registers, and sits among them. The builder leaves these nets alone: left
-# to it, a gated branch got a tree of its own below the gate, and the other
-# branches were then balanced to the deepest one with delay chains (eleven
-# BUFx16f on the ungated registers of release 1.0).
+# at SS and 73 ps at TT, over the 60 ps limit of sign-off. A larger gate is
+# cloned, one copy for each cluster of about 16 registers, each copy on the
+# gate's own enable and test enable and placed among its registers. The
+# builder then sees every copy as a sink and balances it with the others.
+# In run 13 such a gate drove leaf buffers over one long net instead: the
+# leaves of the intake's pending gate spread by 35 ps on that net alone, and
+# its port registers ended 63 ps before the mean. The builder leaves the
+# gated nets alone: left to it, a gated branch got a tree of its own below
+# the gate, and the other branches were then balanced to the deepest one with
+# delay chains (eleven BUFx16f on the ungated registers of release 1.0).
 set gate_direct_max  24
-set gate_leaf_size   16
-set gate_leaf_buffer BUFx12_ASAP7_75t_L
+set gate_clone_size  16
 set gate_masters {
   24 ICGx4_ASAP7_75t_L
+  40 ICGx8DC_ASAP7_75t_L
 }
-set large_gate_master ICGx8DC_ASAP7_75t_L
 
 # Plain k-means on the sink locations, seeded in order of x
 proc cluster_sinks {points count} {
@@ -172,11 +176,26 @@ proc centre_of {points} {
   return [list [expr {$total_x / [llength $points]}] [expr {$total_y / [llength $points]}]]
 }
 
+proc gate_master {count} {
+  foreach {limit master} $::gate_masters {
+    if {$count <= $limit} {
+      return [[ord::get_db] findMaster $master]
+    }
+  }
+  utl::error FLW 902 "no clock gate master for $count registers"
+}
+
 set db [ord::get_db]
 set built_nets {}
-set leaf_index 0
+set clone_count 0
+set cloned_gates 0
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach inst $gates {
   set gated_net [[$inst findITerm GCLK] getNet]
   set points {}
   foreach iterm [$gated_net getITerms] {
@@ -189,45 +208,57 @@ foreach inst [$block getInsts] {
 
   if {[llength $points] <= $gate_direct_max} {
     $inst setLocation {*}[centre_of $points]
-    foreach {limit master} $gate_masters {
-      if {[llength $points] <= $limit} {
-        $inst swapMaster [$db findMaster $master]
-        break
-      }
-    }
+    $inst swapMaster [gate_master [llength $points]]
     continue
   }
 
-  set count [expr {([llength $points] + $gate_leaf_size - 1) / $gate_leaf_size}]
+  # The first cluster stays on the gate itself, the others get copies
+  set count [expr {([llength $points] + $gate_clone_size - 1) / $gate_clone_size}]
   lassign [cluster_sinks $points $count] groups centres
-  set leaves {}
+  set inputs {}
+  foreach pin {CLK ENA SE} {
+    set input [[$inst findITerm $pin] getNet]
+    if {$input eq "NULL"} {
+      utl::error FLW 903 "[$inst getName]/$pin is not connected"
+    }
+    lappend inputs $pin $input
+  }
+  set copy 0
   foreach group $groups centre $centres {
     if {![llength $group]} continue
-    set leaf [odb::dbInst_create $block [$db findMaster $gate_leaf_buffer] gate_leaf_$leaf_index]
-    set leaf_net [odb::dbNet_create $block gate_leaf_${leaf_index}_net]
-    incr leaf_index
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $gated_net
-    [$leaf findITerm Y] connect $leaf_net
-    foreach point $group {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $leaf_net
+    if {$copy == 0} {
+      set gate $inst
+      set net $gated_net
+      foreach point $points {
+        [lindex $point 0] disconnect
+      }
+    } else {
+      set gate [odb::dbInst_create $block [gate_master [llength $group]] [$inst getName]_clone$copy]
+      set net [odb::dbNet_create $block [$gated_net getName]_clone$copy]
+      $net setSigType CLOCK
+      foreach {pin input} $inputs {
+        [$gate findITerm $pin] connect $input
+      }
+      [$gate findITerm GCLK] connect $net
+      lappend built_nets $net
+      incr clone_count
     }
-    $leaf setLocation {*}$centre
-    $leaf setPlacementStatus PLACED
-    lappend built_nets $leaf_net
-    lappend leaves [list $leaf {*}$centre]
+    foreach point $group {
+      [lindex $point 0] connect $net
+    }
+    $gate swapMaster [gate_master [llength $group]]
+    $gate setLocation {*}$centre
+    $gate setPlacementStatus PLACED
+    incr copy
   }
-  $inst setLocation {*}[centre_of $leaves]
-  $inst swapMaster [$db findMaster $large_gate_master]
+  incr cloned_gates
 }
 global_connect
 detailed_placement
 foreach net $built_nets {
   cts::set_skip_clock_nets $net
 }
-puts "CTS: [llength $built_nets] gated nets built at their gates, $leaf_index leaf buffers"
+puts "CTS: [llength $built_nets] gated nets built at their gates, $cloned_gates gates cloned into $clone_count more copies"
 
 # =============================================================================
 # Trees
@@ -257,22 +288,70 @@ source_constraints 1
 estimate_parasitics -placement
 
 # =============================================================================
+# Gate sizes by clock slew
+# =============================================================================
+# A gate whose registers lie spread out sees a long net. Each gate whose
+# registers see more than the limit of clock slew at SS on the placement
+# estimate is sized up one step, for up to three rounds. In trials on this
+# floorplan 60.8 ps at SS on the estimate became 47.2 ps at TT on the
+# routed block, against sign-off's 60 ps at TT.
+set gate_slew_limit 60.0
+set gate_slew_scene func_SS
+set gate_ladder {
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+}
+
+proc gated_slew_ps {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {![llength $pin]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+sta::set_cmd_scene [sta::find_scene $gate_slew_scene]
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  set worst_slew 0.0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master]} continue
+    set slew [gated_slew_ps $inst]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    if {$slew <= $gate_slew_limit} continue
+    set step [lsearch -exact $gate_ladder $master]
+    if {$step < 0 || $step == [llength $gate_ladder] - 1} continue
+    $inst swapMaster [$db findMaster [lindex $gate_ladder [expr {$step + 1}]]]
+    incr resized
+  }
+  puts [format "CTS: gate sizing round %d, worst clock slew %.1f ps at %s, %d gates sized up" \
+    $round $worst_slew $gate_slew_scene $resized]
+  if {!$resized} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# =============================================================================
 # Branch balance
 # =============================================================================
-# The builder sees the gates as its sinks and cannot see the gate and leaf
-# below them, so it balances the gates' clock pins rather than their
-# registers. The large gates then come out late by their leaf level, and it
-# delays its tree of ungated registers to meet the gates' clock pins. The
-# target is the mean arrival at SS of the registers of the small gates, which
-# drive them directly. Each large gate, and the root of the ungated tree,
-# whose registers arrive more than the tolerance off the target is fed again
-# through a tap buffer beside it, from the tree net whose arrival puts its
-# registers closest to the target. Later passes move the tap's input, since
-# each tap loads the net it hangs on and shifts everything below that net.
-# Nets further away cost 1.2 ps a micron, because a long tap wire comes out
-# later than its estimate (at 0.3 ps a micron the registers spread by 106 ps
-# at SS against 95 ps). Moving the small gates and the ungated leaves as well
-# spread them by 166 ps.
+# The builder sees the gates as its sinks and cannot see the registers below
+# them, so it balances the gates' clock pins rather than their registers, and
+# it delays its tree of ungated registers to meet the gates' clock pins. The
+# target is the mean arrival at SS of the registers of the gates, which all
+# drive their registers directly. Each head (a gate of more registers than a
+# gate drives directly, of which cloning leaves none, and each root of the
+# builder's trees of ungated registers) whose registers arrive more than the
+# tolerance off the target is fed again through a tap buffer beside it, from
+# the tree net whose arrival puts its registers closest to the target. Later
+# passes move the tap's input, since each tap loads the net it hangs on and
+# shifts everything below that net. Nets further away cost 1.2 ps a micron,
+# because a long tap wire comes out later than its estimate (at 0.3 ps a
+# micron the registers spread by 106 ps at SS against 95 ps). Moving the
+# small gates and the ungated leaves as well spread them by 166 ps.
 set balance_tolerance 8.0
 set balance_cost_um   1.2
 set balance_scene     func_SS
@@ -362,7 +441,7 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
   set target [small_gate_mean]
   set sources {}
   foreach driver [clock_buffers_below $core_root_net 0] {
-    if {[regexp {^(gate_leaf_|sram_clock_tap_|balance_tap_)} [$driver getName]]} continue
+    if {[regexp {^(sram_clock_tap_|balance_tap_)} [$driver getName]]} continue
     set arrival [clock_arrival_ps [$driver getName]/Y $balance_scene]
     if {$arrival ne ""} {
       lappend sources [list $driver $arrival]

@@ -329,7 +329,7 @@ foreach scene $scene_names {
 
 # Gates of one kind, with the array indices taken out
 proc kind_of {name} {
-  return [regsub -all {\[\d+\]} $name {[*]}]
+  return [regsub {_clone\d+$} [regsub -all {\[\d+\]} $name {[*]}] {}]
 }
 set kinds {}
 foreach key $branch_keys {

@@ -488,7 +488,11 @@ foreach class {si_within si_across} {
 }
 emit ""
 
-# Across-branch hops by the pair of gate kinds
+# Across-branch hops by the pair of gate kinds. A kind takes out array
+# indices and the number of a gate's copy.
+proc gate_kind {name} {
+  return [regsub {_clone\d+$} [regsub -all {\[\d+\]} $name {[*]}] {}]
+}
 emit "SI HOPS ACROSS BRANCHES  by launching and capturing gate kind, with mean skew and slack (ps)"
 set pairs {}
 dict for {end item} $worst {
@@ -496,7 +500,7 @@ dict for {end item} $worst {
   if {$class ne "si_across"} continue
   set capture [get_full_name [[get_pins $end] instance]]
   set launch  [get_full_name [[get_pins $start] instance]]
-  set key "[regsub -all {\[\d+\]} [branch_of $launch] {[*]}] -> [regsub -all {\[\d+\]} [branch_of $capture] {[*]}]"
+  set key "[gate_kind [branch_of $launch]] -> [gate_kind [branch_of $capture]]"
   set capture_arrival [register_arrival $capture $skew_scene]
   set launch_arrival  [register_arrival $launch $skew_scene]
   if {$capture_arrival eq "" || $launch_arrival eq ""} continue
