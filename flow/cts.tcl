@@ -516,6 +516,66 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
 report_clock_tree balanced
 
 # =============================================================================
+# Stray registers
+# =============================================================================
+# The builder hangs a register that lies apart from the others on a net
+# higher up its tree. On release 1.0's placement the core reset's first
+# synchroniser stage, a port register, came out alone on a level-4 net,
+# 46 ps before the mean at SS on the global-route estimate, against
+# sign-off's 50 ps for port registers. An ungated register more than the
+# limit off the target moves to the leaf net of ungated registers whose
+# arrival, plus 1.2 ps a micron to its driver, lies closest to the target.
+# The buffer left without a load comes out with the restitch below.
+set stray_limit     30.0
+set stray_leaf_min  4
+set target [small_gate_mean]
+set ungated [registers_below $core_root_net]
+set leaf_registers [dict create]
+foreach register $ungated {
+  set net [[[$block findInst $register] findITerm CLK] getNet]
+  dict lappend leaf_registers [$net getName] $register
+}
+set leaves {}
+dict for {name registers} $leaf_registers {
+  if {[llength $registers] < $stray_leaf_min} continue
+  set net [$block findNet $name]
+  lappend leaves [list $net [mean_arrival_ps $registers $balance_scene] [[[$net getFirstOutput] getInst] getLocation]]
+}
+set strays 0
+foreach register $ungated {
+  set arrival [clock_arrival_ps $register/CLK $balance_scene]
+  set off [expr {abs($arrival - $target)}]
+  if {$off <= $stray_limit} continue
+  set inst [$block findInst $register]
+  lassign [$inst getLocation] x y
+  set best {}
+  set best_cost $off
+  foreach leaf $leaves {
+    lassign $leaf net mean place
+    lassign $place dx dy
+    set distance [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+    set cost [expr {abs($mean - $target) + $balance_cost_um * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $leaf
+    }
+  }
+  if {![llength $best]} {
+    puts [format "CTS: stray register %s at %.1f ps, target %.1f ps, no nearer leaf" $register $arrival $target]
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old_net [[$clock_pin getNet] getName]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 0]
+  incr strays
+  puts [format "CTS: stray register %s at %.1f ps moved from %s to %s (%.1f ps), target %.1f ps" \
+    $register $arrival $old_net [[lindex $best 0] getName] [lindex $best 1] $target]
+}
+puts "CTS: $strays stray registers moved"
+estimate_parasitics -placement
+
+# =============================================================================
 # SRAM clock taps
 # =============================================================================
 # Each macro gets its own buffer beside its clock pin, fed from the tree net
