@@ -176,6 +176,34 @@ proc centre_of {points} {
   return [list [expr {$total_x / [llength $points]}] [expr {$total_y / [llength $points]}]]
 }
 
+# The scan enable net that reaches most of a cluster's registers. The scan
+# controls were repaired above, before any copy existed, and both modes hold
+# them by case analysis, so no later repair sees them. A copy hung on the
+# gate's own scan enable net loaded that one repaired net with up to 15 far
+# pins: in run 14 the pending gate's copies saw 356 ps of slew at SS on SE,
+# against 320 ps. A copy takes its registers' own net instead, which the
+# repair sized for pins in that place.
+proc local_test_enable {group} {
+  set counts [dict create]
+  foreach point $group {
+    set pin [[[lindex $point 0] getInst] findITerm SE]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    dict incr counts [[$pin getNet] getName]
+  }
+  set best ""
+  set best_count 0
+  dict for {name count} $counts {
+    if {$count > $best_count} {
+      set best $name
+      set best_count $count
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  return [[ord::get_db_block] findNet $best]
+}
+
 proc gate_master {count} {
   foreach {limit master} $::gate_masters {
     if {$count <= $limit} {
@@ -240,6 +268,11 @@ foreach inst $gates {
         [$gate findITerm $pin] connect $input
       }
       [$gate findITerm GCLK] connect $net
+      set test_net [local_test_enable $group]
+      if {$test_net ne ""} {
+        [$gate findITerm SE] disconnect
+        [$gate findITerm SE] connect $test_net
+      }
       lappend built_nets $net
       incr clone_count
     }
