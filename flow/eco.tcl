@@ -158,6 +158,23 @@ proc swap {round kind name suffix} {
 # reads, so pins within the margin of the limit count too. The tighter limit
 # holds in this session only.
 set slew_limit_ps 300
+
+# A flop may drive such a net too: in run 15 a scan flop (SDFHx1) drove a
+# placement buffer, an inverter and the next flop's scan input over a long
+# wire, at 338 ps of slew at SS. A flop becomes SLVT for slew only where every
+# path through its outputs keeps this much hold slack, since its SLVT twin
+# launches earlier.
+set slew_flop_hold_spare 26.0
+proc hold_spare {inst} {
+  set spare 1e30
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF"} {
+      set spare [expr {min($spare, $slack)}]
+    }
+  }
+  return $spare
+}
 set_max_transition $slew_limit_ps [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -172,7 +189,9 @@ foreach line [split $slew_report "\n"] {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} continue
   set name [get_full_name [get_cells -of_objects $driver]]
-  if {[regexp {^(SDF|DFF|ICG|fakeram)} [get_name [[get_cells $name] cell]]]} continue
+  set master [get_name [[get_cells $name] cell]]
+  if {[regexp {^(ICG|fakeram)} $master]} continue
+  if {[regexp {^(SDF|DFF)} $master] && [hold_spare [get_cells $name]] < $slew_flop_hold_spare} continue
   if {$name ni $slew_drivers} {
     lappend slew_drivers $name
   }
