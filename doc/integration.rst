@@ -287,31 +287,34 @@ both corners. The functional ``clk`` ports alone span 359.9 to 415.1 ps at
 SS. Run 8 gave figures within 6 ps of these.
 
 Release 1.1 changes these figures, and the change is one of the interface.
-Its ``clk`` tree reaches the registers some 100 ps earlier at SS, and its
-spread over the port registers is wider. The figures of run 13, the build
-of release 1.1's flow, measured by the same script, are listed below beside
-release 1.0's.
+Its ``clk`` tree reaches the registers some 130 ps earlier at SS, and its
+spread over the port registers is narrower. The figures of release 1.1's
+final database (run 15, whose flow the release commit holds; record
+``runs/r14_release11.rst``), measured by the same script, are listed below
+beside release 1.0's.
 
 ============  ======  =======================  =======================  =======================  =======================
-Clock         Group   Release 1.0 SS (ps)      Run 13 SS (ps)           Release 1.0 FF (ps)      Run 13 FF (ps)
+Clock         Group   Release 1.0 SS (ps)      Release 1.1 SS (ps)      Release 1.0 FF (ps)      Release 1.1 FF (ps)
 ============  ======  =======================  =======================  =======================  =======================
-``clk``       input   359.9 to 415.1, 386.0    205.9 to 304.2, 282.2    213.6 to 256.7, 233.3    119.5 to 185.7, 172.2
-``clk``       output  375.3 to 426.9, 391.8    202.8 to 303.1, 279.8    225.0 to 261.6, 238.2    117.6 to 184.7, 170.3
-``clk``       all     359.9 to 426.9, 387.3    202.8 to 304.2, 279.7    213.6 to 261.6, 234.3    117.6 to 185.7, 170.7
-``ring_clk``  all     116.6 to 125.5, 121.9    116.6 to 126.3, 122.2    71.5 to 78.4, 75.9       71.2 to 80.3, 75.7
+``clk``       input   359.9 to 415.1, 386.0    244.7 to 271.8, 257.5    213.6 to 256.7, 233.3    151.9 to 170.3, 159.7
+``clk``       output  375.3 to 426.9, 391.8    232.6 to 262.0, 254.5    225.0 to 261.6, 238.2    143.7 to 164.9, 157.8
+``clk``       all     359.9 to 426.9, 387.3    232.6 to 271.8, 256.4    213.6 to 261.6, 234.3    143.7 to 170.3, 159.0
+``ring_clk``  all     116.6 to 125.5, 121.9    117.5 to 126.4, 122.5    71.5 to 78.4, 75.9       72.1 to 78.7, 76.1
 ============  ======  =======================  =======================  =======================  =======================
 
 Each entry gives the range and then the mean. The mean ``clk`` insertion at
-the port registers falls by 107.6 ps at SS and 63.6 ps at FF, and their skew
-grows from 67.0 to 101.4 ps at SS and from 48.0 to 68.1 ps at FF. The
-earliest ``clk`` port register is now ``u_intake.pending_q[35]_reg`` and the
-latest ``u_output.g_entry[2].entry_q[14]_reg``. ``ring_clk`` is unchanged
-within 1 ps. A top that was balanced to release 1.0 must balance ``clk`` to
-each copy again from the views of release 1.1. Left as it was, the block's
-registers would be clocked about 100 ps earlier than the top expects, which
-costs setup on ``syn_*`` and hold at the matcher on ``wt_*``. The
-release build of release 1.1 will replace run 13's figures here, since its
-tree still changes (run record ``runs/r12_clock_scan.rst``).
+the port registers falls by 130.9 ps at SS and 75.3 ps at FF, and their skew
+narrows from 67.0 to 39.2 ps at SS and from 48.0 to 26.6 ps at FF. The
+earliest ``clk`` port register is now
+``g_lane[3].u_lane.g_slot[3].g2_c2v_sign_q_reg``, a scan chain tail, and
+the latest ``u_conflict.f3_bank_q[30]_reg`` at SS. ``ring_clk`` moves by
+less than 1 ps. A top that was balanced to release 1.0 must balance ``clk``
+to each copy again from the views of release 1.1. Left as it was, the
+block's registers would be clocked about 130 ps earlier than the top
+expects at SS, which costs setup on ``syn_*`` and hold at the matcher on
+``wt_*``. Run 13's figures, from a tree that has since changed, are in
+``runs/r12/port_clocks.txt``; release 1.1's are in
+``runs/r14/port_clocks.txt``.
 
 7 Resets
 ========

@@ -141,3 +141,21 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - 0
      - 7,443
      - ``r12_clock_scan.rst``
+   * - 14
+     - make signoff, gate cloning, SIGNOFF FAIL (electrical, rebuilt)
+     - +34.7
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 7,299
+     - ``r14_release11.rst``
+   * - 15
+     - make signoff, scan enable and ECO fixes, views committed, SIGNOFF PASS
+     - +38.3
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 7,299
+     - ``r14_release11.rst``

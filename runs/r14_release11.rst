@@ -124,7 +124,8 @@ Run 15
 Run 15 continued run 14's clone at commit ``f067232``: the stage runner
 skipped synthesis to placement, whose inputs were unchanged, and built the
 tree stage onwards again (tree 291 s, detailed routing 1,547 s, the ECO
-clean after two rounds). Sign-off flagged no scan enable pin of a gate copy any more. The tool's own line::
+clean after two rounds). Sign-off flagged no scan enable pin of a gate copy
+any more. The tool's own line::
 
    SIGNOFF FAIL konini_bpd (not signed off): 26 passed; failed: electrical,
    rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
@@ -138,3 +139,64 @@ input over a long wire. The ECO saw all four over its 300 ps limit and
 skipped the driver because it is a flop. Since commit ``a66f3ec`` a flop
 becomes SLVT for slew where every path through its outputs keeps 26 ps of
 hold slack; this one keeps 64.2 ps at FF.
+
+In the same clone, the stage runner then rebuilt the ECO and what follows
+it at commit ``a66f3ec``. The ECO swapped that flop and four other drivers
+for slew in its first round and ended clean in its second, and ``signoff
+run --only electrical`` passed 13 of 13. The views of this build were
+committed (``c5bf399``), and ``make signoff`` in the same clone at that
+commit gave::
+
+   SIGNOFF PASS konini_bpd: 28 passed; not applicable: lock, frozen, antenna,
+   levels, faults, record
+
+All 16 own checks passed. The figures of this build against release 1.0 are
+below. Power is sign-off's on its workload window at TT. The tree figures
+are ``scripts/clock_tree_report.tcl`` on the final database with its SPEF,
+and the hold buffers ``scripts/hold_classes.tcl`` on the same database
+(``r14/clock_tree.txt``, ``r14/hold_classes.txt``).
+
+===================================  =====================  =====================  ================
+Figure                               Release 1.0 (run 11)   Run 15                 Aim of 1.1
+===================================  =====================  =====================  ================
+Placed cells                         62,231                 51,042                 53,500, met
+Hold buffers                         13,551                 3,568                  4,000, met
+- scan hop within one branch         2,738                  1,852
+- scan hop across branches           7,280                  376
+- scan hop from a port               25                     19
+- data pin                           3,508                  1,321
+Cell area                            8,503.0 um2            7,299.4 um2
+``clk`` mean insertion, SS           422.8 ps               274.1 ps               300 ps, met
+``clk`` skew, SS                     76.9 ps                45.0 ps                40 ps, missed
+``clk`` mean insertion, skew, FF     257.5, 53.7 ps         169.4, 29.3 ps
+Longest single-fanout chain          12 buffers (251 ps)    2 buffers
+Sign-off mean arrival, skew at SS    392.9, 71.2 ps         253.7, 41.7 ps
+Sign-off port skew, ``clk`` at SS    not recorded           21.1 ps (limit 50)
+Clock slew at TT (sign-off)          46.5 ps                44.2 ps
+Power at TT                          65.88 mW               64.20 mW               below 65.9, met
+Clock power at TT                    5.41 mW                3.79 mW                below 5.41, met
+Setup at SS, func and shift          +27.1, +804.9 ps       +38.3, +807.1 ps       +27.1, met
+Hold at FF, func and shift           +10.6, +10.6 ps        +11.3, +11.3 ps        +10.6, met
+Setup at TT and FF (func)            +188.4, +260.0 ps      +184.8, +257.0 ps
+Hold at SS and TT (func)             +32.3, +22.6 ps        +32.6, +21.0 ps
+Static IR drop, VDD and VSS          1.34%, 1.39%           1.34%, 1.39%           1.8%, met
+Wire length (sign-off)               363,390 um             377,664 um
+Detailed routing time                6,358 s                1,547 s
+Router and DRC markers               0, 0                   0, 0                   0, met
+===================================  =====================  =====================  ================
+
+The outline is release 1.0's, as sign-off's goal and the own floorplan check
+show. Run 14's final database, with the scan enable fault, gave 43.5 ps of
+``clk`` skew at SS by the same script and 3,559 hold buffers.
+
+The ``clk`` skew aim of 40 ps is missed by 5.0 ps, after four methods: the
+builder's own balance (release 1.0, 76.9 ps), gates at their registers with
+a leaf level and a branch balance (run 13, 109.5 ps), and gate cloning with
+sizing by slew and the stray move (runs 14 and 15, 43.5 and 45.0 ps), with
+the variants of ``r12_clock_scan.rst`` between them. What limits it now is
+the builder's balance of the 660 gate copies' clock pins. On run 15's
+final database the means of the 661 branches spread over 43.6 ps at SS,
+while the registers of one branch spread 1.6 ps on average (23.9 ps at
+most). Moving each gate to a tree net by its
+arrival, as the balance does for the ungated heads, was tried in a coarser
+form in run 12's variant 6, which spread the registers by 129.4 ps.
