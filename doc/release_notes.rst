@@ -1,11 +1,13 @@
 ..
    -----------------------------------------------------------------------------
-   release_notes.rst    Konini-BPD release 1.0
+   release_notes.rst    Konini-BPD releases 1.0 and 1.1
    -----------------------------------------------------------------------------
 
-=============================
-Konini-BPD release 1.0 notes
-=============================
+==================================
+Konini-BPD release notes
+==================================
+
+Sections 1 to 5 cover release 1.0, and section 6 covers release 1.1.
 
 1 Release
 =========
@@ -193,26 +195,163 @@ the sign-off command, and each is stated where its figures are used.
      - The Liberty views carry no shift-mode timing and no hold arc at the
        resets (section 4).
 
-6 Release 1.1, in preparation
-=============================
+6 Release 1.1
+=============
+
+6.1 Release
+-----------
 
 Release 1.1 keeps release 1.0's RTL, constraints, placement and testbench,
-and rebuilds the ``clk`` tree, the scan chains after the tree and the hold
-repair (``runs/r12_clock_scan.rst``). Release 1.0 stays buildable: run 11
-rebuilt it from commit ``a863d59`` byte for byte, and its final database of
-run 11 is the baseline of every comparison in that record.
+and rebuilds the ``clk`` tree, the scan chains after the tree, the hold
+repair and the ECO (``runs/r12_clock_scan.rst`` and
+``runs/r14_release11.rst``). Release 1.0 stays buildable: run 11 rebuilt it
+from commit ``a863d59`` byte for byte, and its final database is the
+baseline of every comparison in those records.
+
+Release 1.1 is ``make signoff`` in a clean clone of the repository at
+commit ``c5bf399``, with ``build/`` linked to an empty folder, at 12
+threads, followed by ``signoff run signoff/konini_bpd.toml --release`` in
+the same clone. The two verdict lines were::
+
+   SIGNOFF PASS konini_bpd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS konini_bpd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+``rebuilt`` passed 5 of 5 and ``record`` 20 of 20, and all 16 own checks
+passed. The release build reproduced run 15's final database and DEF byte
+for byte (section 6.4), so run 15's measurements are the release's. At
+commit ``c5bf399`` ``runs/signoff.csv`` still held release 1.0's figures;
+``--record`` rewrote it in the clone with the release's, and a later commit
+holds them. The run's record is ``runs/r14_release11.rst``.
+
+6.2 What changed
+----------------
+
+- Clock gates sit at the centre of their registers. A gate of more than 24
+  registers is cloned, one copy for each cluster of about 16 registers, on
+  the gate's own enable and on its registers' scan enable net. Every gate
+  drives its registers directly, and gates whose registers see more than 60
+  ps of clock slew at SS on the placement estimate are sized up.
+- The tree builder balances the 660 gates and copies as its sinks. A branch
+  balance feeds the roots of the ungated trees towards the gated registers'
+  mean, and an ungated register more than 30 ps off it moves to a nearer
+  leaf. No balancing chain is longer than two buffers (release 1.0: twelve
+  BUFx16f, 251 ps).
+- The scan chains are stitched again after the tree, leaf by leaf, between
+  the same port buffers: the same 17 chains and ports.
+- Hold is repaired per endpoint class to the design margin plus what that
+  class loses from global routing to extraction. The ECO works to 30 ps of
+  setup and 11 ps of hold, may swap the launching flop of a scan hop to RVT
+  and a flop that drives a pin over the slew limit to SLVT, and fails when
+  it ends stuck under the design margins.
+- ``make views`` writes Liberty views of the ``shift`` mode at SS and FF
+  beside the ``func`` ones.
+
+6.3 What is signed off
+----------------------
+
+The main figures of the release build are listed below beside release
+1.0's. Each comes from sign-off, except the hold buffers and the ``clk``
+insertion and skew, which are ``scripts/hold_classes.tcl`` and
+``scripts/clock_tree_report.tcl`` on the final database with its SPEF.
+
+=====================================  ===================  ===================
+Figure                                 Release 1.0          Release 1.1
+=====================================  ===================  ===================
+Setup slack, func SS                   +27.1 ps             +38.3 ps
+Hold slack, FF, both modes             +10.6 ps             +11.3 ps
+Power on the workload, TT              65.9 mW              64.2 mW
+Clock power, TT                        5.41 mW              3.79 mW
+Static IR drop, VDD and VSS            1.34%, 1.39%         1.34%, 1.39%
+Placed cells                           62,231               51,042
+Hold buffers                           13,551               3,568
+``clk`` mean insertion, skew at SS     422.8, 76.9 ps       274.1, 45.0 ps
+``clk`` port-register skew at SS       not recorded         21.1 ps (limit 50)
+Router and DRC markers                 0 and 0              0 and 0
+Own checks of ``make signoff``         15 of 15 passed      16 of 16 passed
+=====================================  ===================  ===================
+
+``signoff/pending`` holds no row: no check fails.
+
+6.4 Views
+---------
+
+``make views`` writes the views below into ``build/flow/views/``. The LEF
+and the four Liberty files are committed in ``views/`` and listed under
+``[[rebuilt]]``, so that sign-off holds them equal to those of each build.
+The SHA-256 sums are those of the release build's files.
+
+===========================  ===========  ==================================================================
+View                         Committed    SHA-256 of the release build's file
+===========================  ===========  ==================================================================
+``konini_bpd.lef``           yes          ``358c7bea4e2ce5457c338dd419e0c255e789d57d1fc42d2f3669aaab9930dca6``
+``konini_bpd_SS.lib``        yes          ``f96a01ecf9eb9d4894d2f0ced01b6adeffec71dbc75da8c6170558c83932c4c3``
+``konini_bpd_FF.lib``        yes          ``32b10dc78b1944b3301a56b91fc78df148c1355682ec32d49a5717bc9e74717f``
+``konini_bpd_shift_SS.lib``  yes          ``ae56d4b3de90653c298e300f43de1e8ab37f3c6b821a6a30a2700c5ff2f4e73b``
+``konini_bpd_shift_FF.lib``  yes          ``cce4860216445e974279cacd129d686f54ce02c1cfc8d54fed94b3194917597c``
+``konini_bpd.v`` (netlist)   no           ``dc9cc4a581c3aa03e96583c98c6ae933482fb0d823f70306d8f9a6059e3fd234``
+``konini_bpd.spef``          no           ``9e55096f6003a83c46f6dea6266391522c70f88585cd95ee00710aebef779bd7``
+``konini_bpd.sdc``           no           ``fccba0b4b43194c8204dbfd99b9940bb81b168edff47703379850d8fcca0ca74``
+``6_final.gds``              no           ``ba499dea91d7751d54f86245778cfec7d4b005ebd69c9f7af7f4b8f46cc061b4``
+===========================  ===========  ==================================================================
+
+The committed LEF and Liberty files are byte for byte those of the release
+build. Its final database and DEF have the SHA-256 sums of run 15's, so the
+release reproduced run 15's layout. The SPEF and the GDS carry date stamps,
+so their sums change with each build. ``runs/r16/sha256.txt`` holds the sums
+above and those of the final database and its DEF.
+
+6.5 What was read in the views
+------------------------------
+
+``scripts/read_views.py`` read the LEF and all four Liberty files of the
+release (``runs/r14/read_views.txt``). The LEF reads as release 1.0's: the
+same outline, 152 pins on the same edges and layers, nine M9 straps a rail
+and no M7 shape in either channel. The ``func`` views carry the arcs that
+section 4 lists. The ``shift`` views (``konini_bpd_shift_SS.lib`` and
+``konini_bpd_shift_FF.lib``, the same cell name, library names with
+``_shift``) add hold arcs at both resets and the arcs from ``rst_n`` and
+``ring_rst_n`` to the outputs they clear, and carry the scan ports' arcs;
+``scan_en`` and ``test_mode`` have no arc in either mode, since both modes
+hold them by case analysis. In the FF view, the hold arc on ``syn_valid``
+is now 96.8 ps (falling data; release 1.0: 192.1 ps), since the clock
+reaches the port registers earlier.
+
+6.6 Interface change
+--------------------
 
 Release 1.1 is an interface change. Its ``clk`` tree reaches the port
-registers 107.6 ps earlier at SS and 63.6 ps earlier at FF than release
-1.0's, with a wider spread (integration notes, section 6.2). A top that was
-balanced to release 1.0 must balance the clock to each copy again from
-release 1.1's views. The views of release 1.1 add Liberty files of the
-``shift`` mode at SS and FF (``konini_bpd_shift_SS.lib`` and
-``konini_bpd_shift_FF.lib``, same cell name, library names with
-``_shift``). Read on run 13's build, they carry the scan ports' arcs and
-hold arcs at both resets, and no arc on ``scan_en`` or ``test_mode``, which
-both modes hold by case analysis. They are committed with the release
-build, together with the SHA-256 of each view.
+registers 130.9 ps earlier at SS and 75.3 ps earlier at FF than release
+1.0's, and their skew narrows from 67.0 to 39.2 ps at SS
+(``scripts/port_clocks.tcl``, integration notes section 6.2). A top that was
+balanced to release 1.0 must balance ``clk`` to each copy again from release
+1.1's views. ``ring_clk`` moves by less than 1 ps.
 
-The trial build of run 13 passed every check but the port-register skew on
-``clk`` and ``rebuilt``. Release 1.1 is not released.
+6.7 Known limitations
+---------------------
+
+The limitations of section 5 stand, except those below, which change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Limitation
+     - In release 1.1
+   * - Clock tree
+     - ``clk`` skew is 45.0 ps at SS by ``scripts/clock_tree_report.tcl``
+       (41.7 ps by sign-off), against the project's aim of 40 ps; the
+       mean insertion is 274.1 ps. What limits it is the builder's balance
+       of the gates' clock pins (record ``runs/r14_release11.rst``).
+   * - Hold buffers
+     - 3,568, of them 1,852 on scan hops within one branch, against 13,551
+       in release 1.0.
+   * - Thin hold margin
+     - Hold at FF is +11.3 ps against the design margin of +10 ps.
+   * - Views in func mode
+     - Closed: the ``shift`` views carry the shift-mode timing and the hold
+       arcs at the resets. The ``func`` views still carry neither.
+   * - Gate copies
+     - The netlist has 660 clock gates where the RTL has 352: the 48 gates
+       of more than 24 registers became 356, one per cluster of registers.
+       Sign-off's ``equiv`` proves each as an enable. A tool that maps gates one to one between the RTL and the
+       netlist must allow clock-gate cloning.

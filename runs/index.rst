@@ -159,3 +159,12 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - 0
      - 7,299
      - ``r14_release11.rst``
+   * - 16
+     - release 1.1: make signoff from an empty build, SIGNOFF PASS; --release SIGNOFF PASS
+     - +38.3
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 7,299
+     - ``r14_release11.rst``

@@ -200,3 +200,44 @@ while the registers of one branch spread 1.6 ps on average (23.9 ps at
 most). Moving each gate to a tree net by its
 arrival, as the balance does for the ungated heads, was tried in a coarser
 form in run 12's variant 6, which spread the registers by 129.4 ps.
+
+Run 16: release 1.1
+===================
+
+Run 16 is ``make signoff`` in a clean clone at commit ``c5bf399`` (run 15's
+flow and views), with ``build/`` linked to an empty folder and 12 threads,
+followed in the same clone by ``signoff run signoff/konini_bpd.toml
+--release --out build/signoff-release``. The tool's own lines
+(``r16/make_signoff.txt``, ``r16/release.txt``)::
+
+   SIGNOFF PASS konini_bpd: 28 passed; not applicable: lock, frozen,
+   antenna, levels, faults, record
+   SIGNOFF PASS konini_bpd: 29 passed; not applicable: lock, frozen,
+   antenna, levels, faults
+   PASS  rebuilt      5 of 5 items passed
+   PASS  record       20 of 20 items passed
+
+All 16 own checks passed. The tree-stage, routed, ECO and final databases
+and the final DEF have the SHA-256 sums of run 15's, the committed LEF and
+four Liberty files equal the built ones, and every sign-off figure equals
+run 15's but the bench's run time (``r16/sha256.txt``). The figures of run
+15 above are therefore the release's. The flow stages took 3,317 s, of them
+1,493 s of detailed routing (run 15: 1,547 s; run 15's sign-off and a CI
+run shared the machine during part of run 16). The mutant proof
+``g1_first_reload`` took 706 s against 215 to 285 s in runs 14 and 15; it
+passed.
+
+At commit ``c5bf399`` ``runs/signoff.csv`` still held release 1.0's
+figures. ``--record`` rewrote it in the clone, and the next commit holds
+the release's. The layout picture is ``r14/layout_run15.png``: run 16's
+picture is byte for byte the same file.
+
+Open after release 1.1
+======================
+
+- The ``clk`` skew aim of 40 ps: 45.0 ps at SS by the project's script
+  (41.7 ps by sign-off). What limits it is above.
+- The thin hold margin: +11.3 ps at FF against the +10 ps design margin.
+- Release 1.0's limitations that do not depend on the tree (typical-only
+  SRAM model, SRAM black boxes in DRC and LVS, sampled DRC windows, the
+  ``bpd_ring_bridge.v`` survivor) stand, as listed in the release notes.

@@ -4,16 +4,16 @@ konini_bpd,bench_active_start_ns,120150
 konini_bpd,bench_conflict_cycles,0
 konini_bpd,bench_iteration_cycles,254
 konini_bpd,bench_step_cycles,4066
-konini_bpd,cell_area_um2,8503.04
+konini_bpd,cell_area_um2,7299.43
 konini_bpd,core_area_um2,24155.8
 konini_bpd,die_area_um2,24215.5
 konini_bpd,excepted_endpoints,488
 konini_bpd,exceptions,14
-konini_bpd,hold_slack_ns,0.01063
+konini_bpd,hold_slack_ns,0.011255
 konini_bpd,max_delays_ns,1
 konini_bpd,period_ns,1
-konini_bpd,power_mw,65.8802
-konini_bpd,setup_slack_ns,0.027101
+konini_bpd,power_mw,64.2044
+konini_bpd,setup_slack_ns,0.038299
 konini_bpd,synth_cells,44596
-konini_bpd,timed_endpoints,42134
-konini_bpd,wire_length_um,363390
+konini_bpd,timed_endpoints,42750
+konini_bpd,wire_length_um,377664
