@@ -162,8 +162,12 @@ reset is dropped whole and the next one is taken.
 ------------------------
 
 An engine serves a request when the packet has ended, through the bridge to
-the core clock domain. The response carries ``ACCEPTED`` set only if all of
-the following hold.
+the core clock domain. The core handles each transfer that reaches it exactly
+once, in a single ``clk`` cycle called the serving cycle (``xfer_valid`` high
+at the core half of the bridge). In that cycle it decides the outcome and
+takes the read data from the register's value, and a write or a
+read-and-clear takes effect at the edge that ends the cycle. The response
+carries ``ACCEPTED`` set only if all of the following hold.
 
 - The core reset is not asserted, as seen by the ring node when the packet ends.
 - The previous transfer through the bridge has completed.
@@ -185,13 +189,17 @@ sent back to back with one idle cycle between them are all accepted. A packet
 that ends while the previous transfer is still in progress is refused.
 
 A transfer that is cut by a core reset is reported refused. A store write may
-then still have been carried out.
+then still have been carried out. A read of an alias may have been served as
+well, but the reset clears its register in any case.
 
 5 Registers
 ===========
 
-The registers are 16 bits wide. The register map is listed below. Counters
-saturate at 65,535 and are cleared when ``ENABLE`` changes from 0 to 1.
+The registers are 16 bits wide. The register map of release 1.2 is listed
+below. It is the map of release 1.1 with two additions, the read-and-clear
+aliases at 0x13 to 0x18 and the revision field of ``IDENT``. Counters saturate
+at 65,535. They are cleared when ``ENABLE`` changes from 0 to 1 and by a read
+of their alias.
 
 .. list-table::
    :header-rows: 1
@@ -254,15 +262,67 @@ saturate at 65,535 and are cleared when ``ENABLE`` changes from 0 to 1.
    * - 0x0F
      - ``IDENT``
      - read
-     - 0x4B00 + ``LANES``
-     - [15:8] 0x4B, [3:0] ``LANES``
+     - 0x4B10 + ``LANES``
+     - [15:8] 0x4B, [7:4] revision, [3:0] ``LANES``. The revision is 1 in
+       release 1.2 and 0 in release 1.1
+   * - 0x13
+     - ``STATUS`` alias
+     - read and clear
+     - 0x0000
+     - Reads as ``STATUS``. Clears ``TAG_ERROR`` and ``OVERRUN``
+   * - 0x14
+     - ``TAG_ERRORS`` alias
+     - read and clear
+     - 0
+     - Reads as ``TAG_ERRORS`` and clears it
+   * - 0x15
+     - ``STEPS`` alias
+     - read and clear
+     - 0
+     - Reads as ``STEPS`` and clears it
+   * - 0x16
+     - ``CONFLICT_CYCLES`` alias
+     - read and clear
+     - 0
+     - Reads as ``CONFLICT_CYCLES`` and clears it
+   * - 0x17
+     - ``ITERATION_CYCLES`` alias
+     - read and clear
+     - 0
+     - Reads as ``ITERATION_CYCLES`` and clears it
+   * - 0x18
+     - ``BACKPRESSURE_CYCLES`` alias
+     - read and clear
+     - 0
+     - Reads as ``BACKPRESSURE_CYCLES`` and clears it
 
 The ``STATUS`` bits mean the following. ``ENABLED`` follows ``CONTROL.ENABLE``.
 ``PRIMED`` is set when the priming pass after the latest enable has ended,
 and stays set through a disable until the next enable.
-``TAG_ERROR`` and ``OVERRUN`` are sticky until the next enable. ``STEP_BUSY``
-is set from the swap that starts a step until the step's last beat is
-accepted. ``WINDOW_PENDING`` shows the intake's pending copy.
+``TAG_ERROR`` and ``OVERRUN`` are sticky until the next enable or a read of
+0x13. ``STEP_BUSY`` is set from the swap that starts a step until the step's
+last beat is accepted. ``WINDOW_PENDING`` shows the intake's pending copy.
+
+With ``LANES = 4``, ``IDENT`` reads 0x4B14 in release 1.2 and 0x4B04 in
+release 1.1, so a host can tell whether the aliases exist.
+
+Reads of 0x03 to 0x08 have no side effect. A read of an alias returns the
+value that a read of its register returns in the same serving cycle, and
+clears the register at the edge that ends that cycle. The ``STATUS`` alias
+clears only ``TAG_ERROR`` and ``OVERRUN``. Its other bits are not stored in
+the register and do not change. An event in the serving cycle is not in the
+value read and is kept after the clear, so periodic reads of a counter's alias
+count every event once as long as the counter does not saturate between two
+reads. The aliases are read-only and are served whether the engine is enabled
+or not. A write to 0x13 to 0x18 is refused, as it was in release 1.1, in
+which these addresses were unmapped.
+
+Where clears and an event meet on one register in one ``clk`` cycle, the core
+reset takes precedence over the clear of a rising ``ENABLE``, which takes
+precedence over the clear of an alias read. Only the alias clear keeps an
+event of its cycle, as described above. The rising ``ENABLE`` clears in the
+cycle after the serving cycle of the ``CONTROL`` write that raised it.
+Section 8 gives the outcome of each case.
 
 6 Enable and disable
 ====================
@@ -297,8 +357,9 @@ Reset              Minimum     Effect
 ``ring_rst_n``     100 ns      Clears the ring node and the ring half of the bridge. Bytes in the
                                node are lost and ``ring_out_valid`` is low from the edge at which
                                the reset takes effect until it is released. The core keeps
-                               running. A transfer in progress is abandoned, and a write that the
-                               core already performed stays
+                               running. A transfer in progress is abandoned. A write that the core
+                               already performed stays, and so does the clear of an alias read
+                               that the core already served
 both               100 ns      As each alone
 =================  ==========  =================================================================
 
@@ -323,8 +384,7 @@ Two slots of one record on one detector                 Both read the same curre
                                                         The reference model does the same
 Store or configuration write while enabled              Refused, nothing changes
 ``CONTROL`` write while enabled                         Accepted. ``ENABLE = 0`` stops the engine at once
-Register read while enabled                             Accepted, value of the cycle in which the core serves
-                                                        the request
+Register read while enabled                             Accepted, value of the serving cycle (section 4.4)
 A window completes while the previous one is pending    Cannot happen. ``syn_ready`` is held low instead and
                                                         ``OVERRUN`` is set
 A round arrives while the engine is disabled            Accepted and discarded
@@ -335,4 +395,36 @@ Ring reset in the middle of a packet                    That packet is dropped w
                                                         engine drops the truncated part it received
 Core reset in the middle of a step                      Step abandoned, ``wt_valid`` low, engine disabled
 ``wt_ready`` low during the last iteration              Pipeline stalls. Beats keep their order and count
+0x13 read, tag error or overrun in the serving cycle    Value read is from before the event. A sticky bit
+                                                        whose event falls in that cycle stays set, and the
+                                                        other is cleared
+0x14 read, tag error in the serving cycle               Value read is from before the event. ``TAG_ERRORS``
+                                                        reads 1 afterwards
+0x15 read, last beat of a step accepted in the          Value read is from before the event. ``STEPS`` reads
+serving cycle                                           1 afterwards
+0x16 read, conflict stall in the serving cycle          Value read is from before the event.
+                                                        ``CONFLICT_CYCLES`` reads 1 afterwards
+0x17 read, an iteration ends in the serving cycle       Value read is from before the event.
+                                                        ``ITERATION_CYCLES`` then holds that iteration's
+                                                        length, whether or not it exceeds the value cleared
+0x18 read, backpressure stall in the serving cycle      Value read is from before the event.
+                                                        ``BACKPRESSURE_CYCLES`` reads 1 afterwards
+Alias read and the clear of a rising ``ENABLE`` in one  The enable clear takes precedence. The two never meet
+cycle                                                   through the ring, because the enable clears in the
+                                                        cycle after the serving cycle of the ``CONTROL``
+                                                        write and the bridge serves one transfer at a time
+Alias read for this engine during a core reset          Refused, and the read clears nothing. The reset has
+                                                        already cleared every counter and sticky bit
+Alias read cut by a core reset                          Reported refused. The register is cleared by the
+                                                        reset, whether or not the core served the read
+Alias read just after a core reset ends                 Refused, clearing nothing, while the ring node still
+                                                        sees the core in reset. Served as usual afterwards
+Ring reset in the middle of an alias read packet        That packet is dropped whole and nothing is cleared
+Ring reset during the transfer of an alias read, or     The core serves the read and the register stays
+while its response leaves the engine                    cleared, but the value is lost. The response is
+                                                        dropped, or cut short and dropped by the next engine
+Alias read just after a ring reset ends                 Served as usual in the first packet that starts
+                                                        after the release with ``ring_in_valid`` low
+                                                        before it. A packet in progress at the release is
+                                                        dropped whole and clears nothing
 ======================================================  ======================================================

@@ -27,6 +27,10 @@ The port list, the registers and the ring packets are defined in the interface
 specification (``doc/interface.rst``). This document covers the algorithm,
 the micro-architecture, clocking and the physical plan.
 
+This is release 1.2. It is release 1.1 with read-and-clear aliases of the
+status and counter registers, made as an ECO on release 1.1's database
+(section 12). Sections 2 to 11 describe release 1.1, which is the base.
+
 2 Algorithm
 ===========
 
@@ -551,3 +555,57 @@ Setup at SS and hold at FF              no worse than +27.1 and +10.6 ps
 Static IR drop, each rail               1.8% or less
 Outline, router and DRC markers         unchanged outline, 0 markers
 ======================================  ====================================
+
+12 Release 1.2
+==============
+
+12.1 Function
+-------------
+
+Release 1.1 clears ``STATUS.TAG_ERROR``, ``STATUS.OVERRUN`` and the five event
+counters only when ``ENABLE`` rises. To reach that edge the controller must
+first write ``ENABLE = 0``, which drops the records in flight, clears the
+intake window and its pending copy, and costs a priming pass after the next
+enable. A controller that decodes for a whole computation therefore cannot
+acknowledge an error or start a new counting interval without losing windows.
+``STEPS`` also saturates after 65,535 steps, which is 0.33 s at the commit
+period of 5,000 cycles.
+
+Release 1.2 adds read-only aliases of ``STATUS`` and the five counters at
+0x13 to 0x18. A read of an alias returns its register's value and clears the
+register in the cycle in which the core serves the read, keeping an event of
+that cycle. ``IDENT`` carries the revision, 1, in bits [7:4]. The registers
+at 0x03 to 0x08 still read without side effects, the rising ``ENABLE`` still
+clears everything, and the rest of release 1.1 is unchanged. The interface
+specification gives the aliases and the outcome of each case in which an
+alias read meets an event, the enable or a reset.
+
+The change is confined to ``bpd_config``. The clears are decoded from the
+transfer word that the core half of the bridge holds while the core serves
+the read. The patch adds no flop, so the scan chains and the clock-domain
+crossings of section 6 are unchanged.
+
+12.2 ECO method
+---------------
+
+Release 1.1 is signed off and frozen, so release 1.2 is made as an ECO on its
+database. The base's RTL, constraints and flow scripts stay as released, and
+``make`` still rebuilds release 1.1's database from them. The RTL change is
+the patch ``eco/rtl.patch``, which ``make`` applies to a copy of the checkout
+under ``build/``. Any testbench change for release 1.2 is a patch in ``eco/``
+as well. The copy is synthesized with the base's synthesis script, so the
+base netlist is left untouched.
+
+A script stage then works on release 1.1's final database
+(``build/flow/6_final.odb``). It finds the registers and nets of the change
+by query and inserts the new logic. The new cells are placed next to their
+loads, and every other cell stays where it is, apart from the fillers on the
+sites that the new cells take. Only the changed nets are routed again.
+
+The ECO has its own sign-off configuration, ``signoff/konini_bpd_eco1.toml``.
+It includes ``signoff/konini_bpd_eco1.limits.toml``, whose limits are the
+block's, and adds a ``[frozen]`` table that names the start database and what
+must stay as it was, together with the ECO's own targets. ``make signoff``
+builds release 1.1 and the ECO and runs both configurations. The limits of
+section 9 and the design margins of section 11 apply to the ECO layout, and
+the workload's step and weights must not change.
