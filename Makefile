@@ -76,6 +76,9 @@ picture: place
 # Clock tree, routing, finish, hand-off views and ECO
 include flow/backend.mk
 
+# Release 1.2, the ECO on release 1.1
+include eco/eco1.mk
+
 # =============================================================================
 # Checks
 # =============================================================================

@@ -242,3 +242,83 @@ the same way. Its findings are listed below. The run records are in
        are brought up to date.
      - Port clock report of both releases in the release record, and the
        integration notes (section 6.2).
+
+4 Release 1.2 plan
+==================
+
+The plan of release 1.2, which adds read-and-clear aliases of the status bits
+and counters as an ECO on release 1.1's database, was read against the
+register block, the ring bridge, the flow scripts and release 1.1's records.
+The faults below were fixed in the plan before the patch and the ECO script
+were written. The last column names the run or record that covers each fix;
+the release 1.2 record is ``runs/r17_release12.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ECO-1
+     - high
+     - Routing the changed nets before repairing timing leaves any hold
+       buffer that the repair adds unrouted, since finish only fills and
+       writes. Repairing on extracted parasitics in the session that writes
+       the database drops the router's patches, which brings back spacing and
+       enclosure markers and counts every patched net as rerouted. Hold moved
+       by up to 20 ps from the global-route estimate to extraction in run 15.
+     - ``eco/eco1_insert.tcl`` inserts, places and repairs hold on the
+       global-route estimate with new cells only, to the data-pin margin of
+       15 ps. ``eco/eco1_route.tcl`` routes in a session of its own, and the
+       finish stage writes the database, DEF and GDS before it extracts.
+       Timing is read by ``eco/eco1_timing.tcl``, one corner a session, on a
+       SPEF from the extraction-only session ``eco/eco1_extract.tcl``.
+     - The ECO stage logs, and sign-off's ``routing``, ``drc`` and ``slack``
+       on the ECO layout in the release run.
+   * - ECO-2
+     - medium
+     - The base configuration compares ``views/`` with the views that the
+       base build writes. Once ``views/`` holds release 1.2's files, whose
+       LEF obstructions include the ECO's wires, the base fails ``rebuilt``.
+     - Release 1.1's views stay in ``views/`` under the base configuration,
+       and release 1.2's go in ``views_eco1/`` under the ECO configuration's
+       ``[[rebuilt]]``.
+     - ``rebuilt`` of both configurations in the release run.
+   * - ECO-3
+     - medium
+     - ``flow/synth.tcl`` writes ``build/flow/1_synth.v``. Run on the patched
+       RTL from the checkout, it overwrites the base netlist, so the base is
+       rebuilt from release 1.2's RTL, or the base's ``equiv`` compares
+       release 1.1's layout with release 1.2's netlist.
+     - ``eco/make_copy.sh`` copies the checkout to ``build/eco1`` and applies
+       only the RTL, model and testbench patches there. The copy is
+       synthesized by the base's script inside the copy, and the ECO
+       configuration, run in the copy, names the copy's netlist as
+       ``files.synth``.
+     - SHA-256 of the base's final database against release 1.1's, and
+       ``equiv`` of both configurations in the release run.
+   * - ECO-4
+     - medium
+     - Clearing a counter by a write loses every event between the read and
+       the write, at least 9 ``ring_clk`` cycles apart, and during a matcher
+       stall ``BACKPRESSURE_CYCLES`` loses up to that many counts an
+       interval. No port check could show that no event is lost.
+     - Read-and-clear aliases at 0x13 to 0x18 return the value and clear it
+       in the cycle in which the core serves the read, and an event of that
+       cycle is kept. A served read whose response a ring reset abandons
+       loses its value, as the interface states.
+     - Bench runs of the patched testbench: interval reads of every alias
+       under traffic and stalls that sum to the model's totals, and the
+       same-cycle and reset cases.
+   * - ECO-5
+     - medium
+     - The finish stage renames nets that share a name with an instance.
+       With ``5_3_eco.odb`` as the ``[frozen]`` start, every renamed net
+       counts twice in ``nets_rerouted`` with no wire changed.
+     - The ECO starts from release 1.1's final database, whose nets are
+       already renamed, and the fillers under new cells are listed under
+       ``[frozen] except`` with their reason.
+     - The ``frozen`` figures of the release run against the ECO's estimate.

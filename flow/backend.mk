@@ -54,13 +54,16 @@ check-final: views
 	$(MAKE) check-floorplan-fails
 	scripts/final_checks.sh
 
-# Builds the block to GDS and its views, runs the sign-off command on it,
-# and then the project's own checks. Both always run; either failing fails
-# the target. The sign-off verdict is the last line of build/signoff/signoff.log.
+# Builds release 1.1 to GDS and its views, runs the sign-off command on it
+# and the project's own checks, then does the same for release 1.2 in its
+# patched copy (eco/eco1.mk). Every part always runs; any failing fails the
+# target. The verdicts are the last lines of build/signoff/signoff.log and
+# build/eco1/build/signoff/signoff.log.
 signoff: views
 	@mkdir -p build/signoff
 	$(SIGNOFF) run signoff/konini_bpd.toml --record 2>&1 | tee build/signoff/signoff.log; \
 	status=$${PIPESTATUS[0]}; \
 	$(MAKE) check-final; own=$$?; \
-	echo "signoff exit $$status, own checks exit $$own"; \
-	[ $$status -eq 0 ] && [ $$own -eq 0 ]
+	$(MAKE) eco1-signoff; eco=$$?; \
+	echo "signoff exit $$status, own checks exit $$own, release 1.2 exit $$eco"; \
+	[ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$eco -eq 0 ]

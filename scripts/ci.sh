@@ -32,6 +32,12 @@ step model_tests python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 # Sign-off on the sources
 step signoff_function signoff run signoff/konini_bpd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
+# Release 1.2: the patches apply to a copy, whose model tests and ECO
+# configuration's lock, design and bench pass
+step eco1_copy make eco1-copy
+step eco1_model_tests bash -c "cd build/eco1 && python3 -m pytest -q -p no:cacheprovider tests/test_model.py"
+step eco1_signoff_function make eco1-ci
+
 # Own simulations
 step xcheck_rtl scripts/run_xcheck.sh
 step xcheck_negative scripts/run_xcheck.sh --expect-fail --swap tests/cases/xcheck_bad

@@ -13,3 +13,13 @@ done
 if ! python3 -c "import pytest, docutils" 2>/dev/null; then
   python3 -m pip install --quiet --no-cache-dir pytest docutils
 fi
+
+# Patch tools for the release 1.2 copy (Debian packages)
+missing=()
+for tool in patch rsync; do
+  command -v "$tool" >/dev/null || missing+=("$tool")
+done
+if [ "${#missing[@]}" -gt 0 ]; then
+  apt-get update -qq
+  DEBIAN_FRONTEND=noninteractive apt-get install -y -qq "${missing[@]}"
+fi
