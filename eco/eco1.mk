@@ -21,7 +21,7 @@ eco1-copy:
 # =============================================================================
 eco1-stages: synth
 	$(call stage,7_1_eco_insert,$(FLOW)/6_final.odb eco/eco1_insert.tcl $(ECO_STAGE),ECO_START=$(FLOW)/6_final.odb ECO_DIR=$(ECO_DIR) $(OPENROAD) eco/eco1_insert.tcl)
-	$(call stage,7_2_eco_route,$(ECO_DIR)/7_1_placed.odb eco/eco1_route.tcl eco/eco1_route.sh flow/settings.tcl,ECO_DIR=$(ECO_DIR) eco/eco1_route.sh)
+	$(call stage,7_2_eco_route,$(ECO_DIR)/7_1_placed.odb eco/eco1_route.tcl eco/eco1_route.sh eco/eco1_access_pins.txt flow/settings.tcl,ECO_DIR=$(ECO_DIR) eco/eco1_route.sh)
 	$(call stage,7_3_eco_finish,$(ECO_DIR)/7_2_routed.odb $(FINISHING),BACKEND_DIR=$(ECO_DIR) FINISH_INPUT=7_2_routed FINISH_OUTPUT=7_eco $(OPENROAD) flow/finish.tcl)
 	$(call stage,7_4_eco_extract,$(ECO_DIR)/7_eco.odb eco/eco1_extract.tcl flow/settings.tcl,ECO_DIR=$(ECO_DIR) $(OPENROAD) eco/eco1_extract.tcl)
 	$(call stage,7_5_eco_timing_SS,$(ECO_DIR)/7_eco.odb $(ECO_DIR)/7_eco_timing.spef eco/eco1_timing.tcl $(ECO_STAGE),ECO_DIR=$(ECO_DIR) CORNER=SS $(OPENROAD) eco/eco1_timing.tcl)

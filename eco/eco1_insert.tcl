@@ -167,27 +167,57 @@ set nibble(6) [gate nibble6 AND4x1_ASAP7_75t_L [list A $select_n(3) B $select(2)
 set nibble(7) [gate nibble7 AND4x1_ASAP7_75t_L [list A $select_n(3) B $select(2) C $select(1) D $select(0)]]
 set nibble(8) [gate nibble8 AND4x1_ASAP7_75t_L [list A $select(3) B $select_n(2) C $select_n(1) D $select_n(0)]]
 
-# Each clear in both polarities, the inverted one driving the counter bits
+# Each clear drives its register's bits inverted. ITERATION_CYCLES also
+# takes the clear itself, for the length of an iteration ending in its cycle.
 foreach {address register} {3 status 4 tag_errors 5 steps 6 conflict_cycles 7 iteration_cycles 8 backpressure_cycles} {
   set clear_n($register) [gate clear_${register}_n NAND2x2_ASAP7_75t_L [list A $clear_any B $nibble($address)]]
-  set clear($register)   [gate clear_$register AND2x2_ASAP7_75t_L [list A $clear_any B $nibble($address)]]
 }
+set clear(iteration_cycles) [gate clear_iteration_cycles AND2x2_ASAP7_75t_L [list A $clear_any B $nibble(7)]]
 
 # =============================================================================
 # Alias reads
 # =============================================================================
 # A read of 0x13 to 0x18 is a read of 0x03 to 0x08: select bit 4 is forced
-# low for reads of the aliases on its functional loads. The scan input that
-# shares the flop's output keeps the flop itself.
+# low for reads of the aliases on its decode loads. The scan input and the
+# register's own hold path keep the flop's output.
 set alias_mid   [gate alias_mid AND2x2_ASAP7_75t_L [list A $select_n(3) B $select(2)]]
 set alias_low   [gate alias_low OR3x1_ASAP7_75t_L [list A $nibble(3) B $alias_mid C $nibble(8)]]
 set alias_read  [gate alias_read AND3x1_ASAP7_75t_L [list A $is_read B $alias_page C $alias_low]]
 set read_page_n [gate read_select4_n OR2x2_ASAP7_75t_L [list A $select_n(4) B $alias_read]]
 
+# Cells between a register's outputs and its own D pin, back to the next
+# registers
+proc fanin_cells {reg} {
+  set cells {}
+  set pending [list [[register $reg] findITerm D]]
+  while {[llength $pending]} {
+    set iterm [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set inst [$other getInst]
+      if {[dict exists $cells [$inst getName]]} continue
+      if {[regexp {^(SDF|DFF|ICG|fakeram)} [[$inst getMaster] getName]]} continue
+      dict set cells [$inst getName] 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending $input
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# The register's own hold path keeps the flop's output as well
+set hold_path [fanin_cells u_ring_bridge.xfer_select[4]]
 set moved 0
 foreach iterm [$select_n(4) getITerms] {
   if {[$iterm isOutputSignal]} continue
   if {[[$iterm getMTerm] getName] eq "SI"} continue
+  if {[dict exists $hold_path [[$iterm getInst] getName]]} continue
   if {[$iterm getInst] in $new_insts} continue
   puts $log "select bit 4 load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved"
   $iterm disconnect
@@ -260,6 +290,15 @@ for {set bit 0} {$bit < 16} {incr bit} {
     [list A2 $clear_n(iteration_cycles) B1 $iteration_end B2 $length]
 }
 
+set unloaded {}
+foreach net $new_nets {
+  if {[llength [$net getITerms]] < 2} {
+    lappend unloaded [$net getName]
+  }
+}
+if {[llength $unloaded]} {
+  utl::error FLW 959 "ECO1: new nets without a load: $unloaded"
+}
 puts "ECO1: [llength $new_insts] cells and [llength $new_nets] nets added, [llength $touched_nets] start nets changed"
 
 # =============================================================================

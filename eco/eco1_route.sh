@@ -7,7 +7,9 @@ set -euo pipefail
 work=${ECO_DIR:?}
 access=$work/reports/eco1_access_pins.txt
 mkdir -p "$work/reports"
-: > "$access"
+
+# Pins that earlier builds found, so that a build stops on new ones only
+grep -v '^#' eco/eco1_access_pins.txt > "$access"
 
 for attempt in 1 2 3 4 5 6; do
   log=$work/reports/eco1_route_$attempt.log

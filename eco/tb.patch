@@ -1,9 +1,9 @@
 diff --git a/tb/konini_bpd_tb_alias.svh b/tb/konini_bpd_tb_alias.svh
 new file mode 100644
-index 0000000..e26d20c
+index 0000000..4d7c333
 --- /dev/null
 +++ b/tb/konini_bpd_tb_alias.svh
-@@ -0,0 +1,657 @@
+@@ -0,0 +1,662 @@
 +// -----------------------------------------------------------------------------
 +// konini_bpd_tb_alias.svh    read-and-clear alias reads and sweeps
 +// -----------------------------------------------------------------------------
@@ -167,6 +167,12 @@ index 0000000..e26d20c
 +                     cleared, address, first));
 +    end
 +    alias_account(address | ALIAS_OFFSET, cleared, serve_from, serve_to);
++
++    // Judge the alias reads before the read-back, so that a sticky bit left
++    // set is reported against the read that showed it.
++    if (address == REG_STATUS) begin
++      sticky_check();
++    end
 +    reg_read(address, after);
 +    expected = (address == REG_STATUS) ? (first & ~16'h000C) : 16'h0000;
 +    if (after !== expected) begin
@@ -175,7 +181,6 @@ index 0000000..e26d20c
 +
 +    case (address)
 +      REG_STATUS: begin
-+        sticky_check();
 +        total = int'((first & ~16'h000C) | alias_sticky);
 +        note($sformatf("%0d STATUS alias reads, sticky bits %04b, %0d tag errors, %0d overrun cycles",
 +                       sticky_value.size(), alias_sticky[3:0], tag_error_edges.size(), overrun_edges.size()));
