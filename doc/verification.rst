@@ -210,3 +210,131 @@ failed on that beat.
 Counter saturation at 65,535 is not tested, because it needs more than 65,535
 events in one run. The figures of the workload run rest on the typical-only
 SRAM model.
+
+5 Release 1.2 bench
+===================
+
+5.1 Tests
+---------
+
+Release 1.2's testbench is ``tb/`` with ``eco/tb.patch`` applied, in the
+patched copy ``build/eco1``. ``design.json`` is unchanged, so the new checks
+sit inside the eleven existing runs, which take 18.9 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Release 1.2 checks
+   * - ``test=workload``
+     - Alias reads of 0x13 to 0x18 at random intervals through the run. The
+       interval reads and a final read sum to the totals, the weights stay
+       bit-exact and the step stays at 4,066 cycles.
+   * - ``test=conflicts``, ``test=backpressure``
+     - The same interval reads under conflicts and matcher stalls. Every
+       ``STATUS`` sticky bit that is set is seen once. Reads of 0x03 to 0x08
+       twice give the same value, and the alias then returns it and clears it.
+   * - ``test=limits``
+     - Sweeps that move each register's event one core cycle against an
+       alias read, so that the read meets the event in its serving cycle. No
+       event is lost or counted twice, a counter reads 1 after a read that met
+       its event, a sticky bit stays set, and ``ITERATION_CYCLES`` holds the
+       iteration that ended in the serving cycle.
+   * - ``test=resets``
+     - An alias read during ``rst_n`` is refused, and one in the first packet
+       after it reads 0. A served ``STEPS`` alias read whose response a ring
+       reset drops loses its value. An alias read sent inside the ring reset
+       is dropped and clears nothing.
+   * - ``test=ring``
+     - Writes and stores to 0x13 to 0x18 are refused and clear nothing. Alias
+       reads while disabled are accepted and clear.
+   * - every run
+     - ``IDENT`` reads 0x4B14.
+
+The model's register file (``eco/model.patch``) gains the aliases and the
+revision, with tests in ``tests/test_model.py`` that CI runs in the copy.
+
+5.2 Alias checks on mutated RTL
+-------------------------------
+
+Each check that release 1.2 adds to the testbench was run against a copy of
+``rtl/bpd_config.v`` with one hand edit, built as the sign-off bench is built
+and run with the eleven sign-off plusarg sets. The table below gives, for each
+edit, the run in which the new check fired and its failing line. Other runs of
+the same mutant may stop on other checks, new or old. The same-cycle sweeps in
+``+test=limits`` stop at the first failing point, so each of those edits
+touches one register only. The same eleven runs pass on the unmutated RTL, with
+18.9 s of simulation in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Mutation of ``bpd_config.v``
+     - Run
+     - Failing line
+   * - TAG_ERRORS alias read clears to zero and drops the tag error of the
+       serving cycle
+     - ``test=limits``
+     - ``TAG_ERRORS alias reads 0, then 0, around one event``
+   * - STATUS alias read clears OVERRUN to zero and drops the overrun of the
+       serving cycle
+     - ``test=limits``
+     - ``STATUS.OVERRUN alias reads 0, then 0, around one event``
+   * - CONFLICT_CYCLES alias read clears to zero and drops the stall of the
+       serving cycle
+     - ``test=limits``
+     - ``CONFLICT_CYCLES alias reads 10, then 374, where one step gives 383``
+   * - BACKPRESSURE_CYCLES alias read clears to zero and drops the stall of
+       the serving cycle
+     - ``test=limits``
+     - ``BACKPRESSURE_CYCLES alias reads 21, then 0, with wt_ready low one
+       cycle longer than for 21``
+   * - ITERATION_CYCLES alias read clears to zero and drops the iteration
+       that ends in the serving cycle
+     - ``test=limits``
+     - ``ITERATION_CYCLES alias reads 0, then 0, around one iteration of 262
+       cycles``
+   * - STATUS alias read clears both sticky bits to zero and drops the events
+       of the serving cycle
+     - ``test=limits``
+     - ``STATUS.TAG_ERROR alias reads 0, then 0, around one event``
+       (the polled runs pass, because no polled read met an event in its
+       serving cycle)
+   * - STATUS alias read never clears OVERRUN
+     - ``test=conflicts``
+     - ``STATUS alias read 1 shows OVERRUN with no event since the read
+       before`` (also ``test=backpressure``, and ``test=limits`` on the
+       OVERRUN sweep)
+   * - Every alias read clears the STATUS sticky bits
+     - ``test=conflicts``
+     - ``STATUS alias read 0 misses OVERRUN set between core edges -1 and
+       16785`` (also ``test=backpressure``)
+   * - A read of 0x05 also clears STEPS
+     - ``test=workload``
+     - ``register 05 reads 0001, then 0000 with the engine quiet`` (also
+       ``test=conflicts`` and ``test=backpressure``)
+   * - A read of 0x15 never clears STEPS
+     - ``test=resets``
+     - ``STEPS reads 3 after a served alias read whose response the ring
+       reset dropped``
+   * - A write to 0x14 is accepted
+     - ``test=ring``
+     - ``ring packet 255 (header 00, 4 bytes) accepted, expected refused``
+       (stage alias writes)
+   * - A store to 0x13 is accepted
+     - ``test=ring``
+     - ``ring packet 254 (header 10, 11 bytes) accepted, expected refused``
+       (stage alias writes)
+   * - Any command to 0x14 clears TAG_ERRORS, refused writes and stores
+       included
+     - ``test=ring``
+     - ``counters changed by refused alias writes and stores``
+
+Note that the sticky check of the STATUS alias reads is now made before the
+closing read-back of STATUS. Made after it, the read-back reported a bit left
+set (``register 03 reads 000b after its alias read, expected 0003``) and the
+sticky check itself never failed. The check can meet a dropped event of the
+serving cycle only by chance in the polled runs, so the sweeps in
+``+test=limits`` cover that case.

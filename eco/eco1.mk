@@ -62,3 +62,25 @@ eco1-signoff: eco1-build
 # CI: the patches apply, and the ECO configuration's lock, design and bench
 eco1-ci: eco1-copy
 	cd $(ECO_COPY) && $(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff-ci-eco1
+
+# =============================================================================
+# Record pictures and paths, inside the copy
+# =============================================================================
+# Worst setup paths at SS and hold paths at FF of both layouts, and a picture
+# zoomed on the ECO's cells with their nets. Release 1.1's SPEF is the one
+# that its finish stage wrote in the checkout's build/flow.
+BASE_SPEF ?= ../flow/6_final.spef
+RECORD    := $(ECO_DIR)/record
+
+eco1-record:
+	@mkdir -p $(RECORD)
+	for mode in func shift; do \
+	  CHECKED=$(FLOW)/6_final.odb SPEF=$(BASE_SPEF) CORNER=SS MODE=$$mode OUT=$(RECORD)/release11_setup_$${mode}_SS.txt $(OPENROAD) scripts/worst_paths.tcl > $(RECORD)/worst_paths.log 2>&1 || exit 1; \
+	  CHECKED=$(FLOW)/6_final.odb SPEF=$(BASE_SPEF) CORNER=FF MODE=$$mode OUT=$(RECORD)/release11_hold_$${mode}_FF.txt $(OPENROAD) scripts/worst_paths.tcl >> $(RECORD)/worst_paths.log 2>&1 || exit 1; \
+	  CHECKED=$(ECO_DIR)/7_eco.odb SPEF=$(ECO_DIR)/7_eco_timing.spef CORNER=SS MODE=$$mode OUT=$(RECORD)/release12_setup_$${mode}_SS.txt $(OPENROAD) scripts/worst_paths.tcl >> $(RECORD)/worst_paths.log 2>&1 || exit 1; \
+	  CHECKED=$(ECO_DIR)/7_eco.odb SPEF=$(ECO_DIR)/7_eco_timing.spef CORNER=FF MODE=$$mode OUT=$(RECORD)/release12_hold_$${mode}_FF.txt $(OPENROAD) scripts/worst_paths.tcl >> $(RECORD)/worst_paths.log 2>&1 || exit 1; \
+	done
+	CHECKED=$(ECO_DIR)/7_eco.odb NAMES=$(ECO_DIR)/reports/eco1_new_cells.txt OUT=$(RECORD)/eco_shapes.txt MAX_FANOUT=20 \
+	  $(OPENROAD) scripts/eco_shapes.tcl > $(RECORD)/eco_shapes.log 2>&1
+	klayout -zz -r scripts/zoom_picture.py -rd gds_file=$(ECO_DIR)/7_eco.gds -rd png_file=$(RECORD)/eco_zoom.png \
+	  -rd shapes=$(RECORD)/eco_shapes.txt -rd width=1200 -rd labels=0

@@ -165,28 +165,31 @@ built     = "build/eco/views/konini_bpd_shift_FF.lib"
 # =============================================================================
 # The ECO starts from release 1.1's final database, whose nets the finish
 # stage has already renamed. New cells take only sites that fillers held.
+# The fillers under them are not listed under except: sign-off counts no
+# filler as a change and refuses an except name that matches none (run 18's
+# trial listed the 483 removed fillers and failed on them). The ECO stage
+# writes them to build/eco/reports/eco1_removed_fillers.txt.
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.2 adds read-and-clear logic in new cells on sites that fillers held; the fillers under the new cells are removed and no other start cell changes"
-# Written by eco/update_except.py from the ECO stage's list of removed
-# fillers (build/eco/reports/eco1_removed_fillers.txt)
-except = [
-]
 
-# Estimate before the ECO ran: ESTIMATE_LINE
+# Estimate made from the patch plan before the first ECO run: 160 cells
+# added (about 150 gates and up to 10 hold delay cells), none removed but
+# fillers, and 400 nets rerouted (the new nets, the D nets and sources they
+# reach, and the router's neighbours). Each bound is twice that.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = @CELLS_ADDED@
+max    = 320
 
 [[goal]]
 figure = "cells_removed"
-max    = @CELLS_REMOVED@
+max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = @NETS_REROUTED@
+max    = 800
