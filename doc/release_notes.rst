@@ -355,3 +355,48 @@ The limitations of section 5 stand, except those below, which change.
        of more than 24 registers became 356, one per cluster of registers.
        Sign-off's ``equiv`` proves each as an enable. A tool that maps gates one to one between the RTL and the
        netlist must allow clock-gate cloning.
+
+7 Release 1.2
+=============
+
+7.1 Release
+-----------
+
+Release 1.2 adds the read-and-clear aliases 0x13 to 0x18 of ``STATUS`` and
+the five counters, and the revision field of ``IDENT`` (interface, section
+5), as an ECO on release 1.1's final database. Release 1.1 is the base of
+the checkout: its RTL, constraints and flow scripts are as released, and
+``make signoff`` rebuilds its database, whose SHA-256 the release build
+reproduced (section 7.4). The RTL, model and testbench changes are the
+patches ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``, which
+``eco/make_copy.sh`` applies to a copy of the checkout in ``build/eco1``.
+The copy is synthesized by the base's script, and the ECO stages
+(``eco/eco1_*.tcl``) patch release 1.1's final database. The sign-off
+configuration is ``signoff/konini_bpd_eco1.toml``, run in the copy.
+
+RELEASE_LINES
+
+7.2 What changed
+----------------
+
+- 143 new cells decode the served read of an alias from the bridge's
+  request registers, clear the register in the serving cycle and keep an
+  event of that cycle. An OR2 forces select bit 4 low for reads of the
+  aliases, so that the read multiplexer of release 1.1 serves them, and an
+  OR2 sets the revision bit of ``IDENT``.
+- No flop, clock gate or clock buffer was added, and no start cell moved or
+  changed. The new cells sit on sites that 483 fillers held.
+- The clock tree's cells and sinks are release 1.1's. The router rerouted
+  some clock trunk nets around the new wires (section 7.3).
+
+CHANGED_FIGURES
+
+7.4 Views
+---------
+
+VIEWS_TABLE
+
+7.5 Known limitations
+---------------------
+
+LIMITATIONS

@@ -168,3 +168,21 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - 0
      - 7,299
      - ``r14_release11.rst``
+   * - 17
+     - ECO on release 1.1's database (development): routed after two pins without access, equiv failed on xfer_select[4]
+     - +37.1
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 7,313
+     - ``r17_release12.rst``
+   * - 18
+     - ECO with both faults fixed (development), 143 cells added, 296 nets rerouted
+     - +34.2
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - -
+     - ``r17_release12.rst``
