@@ -22,7 +22,10 @@ eco1-copy:
 eco1-stages: synth
 	$(call stage,7_1_eco_insert,$(FLOW)/6_final.odb eco/eco1_insert.tcl $(ECO_STAGE),ECO_START=$(FLOW)/6_final.odb ECO_DIR=$(ECO_DIR) $(OPENROAD) eco/eco1_insert.tcl)
 	$(call stage,7_2_eco_route,$(ECO_DIR)/7_1_placed.odb eco/eco1_route.tcl eco/eco1_route.sh eco/eco1_access_pins.txt flow/settings.tcl,ECO_DIR=$(ECO_DIR) eco/eco1_route.sh)
-	$(call stage,7_3_eco_finish,$(ECO_DIR)/7_2_routed.odb $(FINISHING),BACKEND_DIR=$(ECO_DIR) FINISH_INPUT=7_2_routed FINISH_OUTPUT=7_eco $(OPENROAD) flow/finish.tcl)
+	$(call stage,7_2s_eco_extract,$(ECO_DIR)/7_2_routed.odb eco/eco1_extract.tcl flow/settings.tcl,ECO_DIR=$(ECO_DIR) EXTRACT_INPUT=7_2_routed.odb EXTRACT_OUTPUT=7_2_routed.spef $(OPENROAD) eco/eco1_extract.tcl)
+	$(call stage,7_2s_eco_setup,$(ECO_DIR)/7_2_routed.odb $(ECO_DIR)/7_2_routed.spef eco/eco1_setup.tcl $(ECO_STAGE),ECO_DIR=$(ECO_DIR) SETUP_DIR=$(ECO_DIR)/setup $(OPENROAD) eco/eco1_setup.tcl)
+	$(call stage,7_2s_eco_route,$(ECO_DIR)/setup/7_1_placed.odb eco/eco1_route.tcl eco/eco1_route.sh eco/eco1_access_pins.txt flow/settings.tcl,ECO_DIR=$(ECO_DIR)/setup eco/eco1_route.sh)
+	$(call stage,7_3_eco_finish,$(ECO_DIR)/setup/7_2_routed.odb $(FINISHING),BACKEND_DIR=$(ECO_DIR) FINISH_INPUT=setup/7_2_routed FINISH_OUTPUT=7_eco $(OPENROAD) flow/finish.tcl)
 	$(call stage,7_4_eco_extract,$(ECO_DIR)/7_eco.odb eco/eco1_extract.tcl flow/settings.tcl,ECO_DIR=$(ECO_DIR) $(OPENROAD) eco/eco1_extract.tcl)
 	$(call stage,7_5_eco_timing_SS,$(ECO_DIR)/7_eco.odb $(ECO_DIR)/7_eco_timing.spef eco/eco1_timing.tcl $(ECO_STAGE),ECO_DIR=$(ECO_DIR) CORNER=SS $(OPENROAD) eco/eco1_timing.tcl)
 	$(call stage,7_5_eco_timing_FF,$(ECO_DIR)/7_eco.odb $(ECO_DIR)/7_eco_timing.spef eco/eco1_timing.tcl $(ECO_STAGE),ECO_DIR=$(ECO_DIR) CORNER=FF $(OPENROAD) eco/eco1_timing.tcl)
@@ -80,7 +83,8 @@ eco1-record:
 	  CHECKED=$(ECO_DIR)/7_eco.odb SPEF=$(ECO_DIR)/7_eco_timing.spef CORNER=SS MODE=$$mode OUT=$(RECORD)/release12_setup_$${mode}_SS.txt $(OPENROAD) scripts/worst_paths.tcl >> $(RECORD)/worst_paths.log 2>&1 || exit 1; \
 	  CHECKED=$(ECO_DIR)/7_eco.odb SPEF=$(ECO_DIR)/7_eco_timing.spef CORNER=FF MODE=$$mode OUT=$(RECORD)/release12_hold_$${mode}_FF.txt $(OPENROAD) scripts/worst_paths.tcl >> $(RECORD)/worst_paths.log 2>&1 || exit 1; \
 	done
-	CHECKED=$(ECO_DIR)/7_eco.odb NAMES=$(ECO_DIR)/reports/eco1_new_cells.txt OUT=$(RECORD)/eco_shapes.txt MAX_FANOUT=20 \
+	cat $(ECO_DIR)/reports/eco1_new_cells.txt $(ECO_DIR)/setup/reports/eco1_new_cells.txt > $(RECORD)/eco_cells.txt
+	CHECKED=$(ECO_DIR)/7_eco.odb NAMES=$(RECORD)/eco_cells.txt OUT=$(RECORD)/eco_shapes.txt MAX_FANOUT=20 \
 	  $(OPENROAD) scripts/eco_shapes.tcl > $(RECORD)/eco_shapes.log 2>&1
 	klayout -zz -r scripts/zoom_picture.py -rd gds_file=$(ECO_DIR)/7_eco.gds -rd png_file=$(RECORD)/eco_zoom.png \
 	  -rd shapes=$(RECORD)/eco_shapes.txt -rd width=1200 -rd labels=0
