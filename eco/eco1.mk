@@ -56,11 +56,12 @@ eco1: eco1-build
 # patched sources. Both the tool and the own checks always run.
 eco1-signoff: eco1-build
 	@mkdir -p $(ECO_COPY)/build/signoff
-	cd $(ECO_COPY) && $(SIGNOFF) run $(ECO_CONFIG) --record 2>&1 | tee build/signoff/signoff.log; \
-	status=$${PIPESTATUS[0]}; \
-	$(MAKE) -C $(ECO_COPY) eco1-check-final; own=$$?; \
-	echo "ECO sign-off exit $$status, own checks exit $$own"; \
-	[ $$status -eq 0 ] && [ $$own -eq 0 ]
+	cd $(ECO_COPY) && { \
+	  $(SIGNOFF) run $(ECO_CONFIG) --record 2>&1 | tee build/signoff/signoff.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  $(MAKE) eco1-check-final; own=$$?; \
+	  echo "ECO sign-off exit $$status, own checks exit $$own"; \
+	  [ $$status -eq 0 ] && [ $$own -eq 0 ]; }
 
 # CI: the patches apply, and the ECO configuration's lock, design and bench
 eco1-ci: eco1-copy
