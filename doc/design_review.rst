@@ -275,7 +275,10 @@ the release 1.2 record is ``runs/r17_release12.rst``.
        15 ps. ``eco/eco1_route.tcl`` routes in a session of its own, and the
        finish stage writes the database, DEF and GDS before it extracts.
        Timing is read by ``eco/eco1_timing.tcl``, one corner a session, on a
-       SPEF from the extraction-only session ``eco/eco1_extract.tcl``.
+       SPEF from the extraction-only session ``eco/eco1_extract.tcl``. The
+       setup round ``eco/eco1_setup.tcl`` works on an extraction of the
+       routed layout, and its buffers are routed by the route stage again
+       before the finish stage writes.
      - The ECO stage logs, and sign-off's ``routing``, ``drc`` and ``slack``
        on the ECO layout in the release run.
    * - ECO-2
@@ -319,6 +322,8 @@ the release 1.2 record is ``runs/r17_release12.rst``.
        With ``5_3_eco.odb`` as the ``[frozen]`` start, every renamed net
        counts twice in ``nets_rerouted`` with no wire changed.
      - The ECO starts from release 1.1's final database, whose nets are
-       already renamed, and the fillers under new cells are listed under
-       ``[frozen] except`` with their reason.
+       already renamed. The fillers under new cells are not listed under
+       ``[frozen] except``: sign-off counts no filler as a change and refuses
+       an ``except`` name that matches none (run 18), as the configuration's
+       comment says.
      - The ``frozen`` figures of the release run against the ECO's estimate.

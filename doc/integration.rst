@@ -485,23 +485,25 @@ Its views are in ``views_eco1/`` and have release 1.1's outline, pins,
 layers, M7 channels and M9 supply pins. The new cells sit on sites that
 fillers held, and no start cell moved. The clock tree's cells and sinks are
 release 1.1's, but the router of the ECO rerouted some clock trunk nets
-around the new wires. ``scripts/port_clocks.tcl`` on run 18's final
-database, which the release build reproduced, gives the port-register
-insertion below against release 1.1's (run 15).
+around the new wires. ``scripts/port_clocks.tcl`` on run 19's final
+database and SPEF (the release build, ``runs/r17/port_clocks.txt``) gives the
+port-register insertion below against release 1.1's (run 15).
 
 ================================  ===================  ===================
 Port registers, mean arrival      Release 1.1          Release 1.2
 ================================  ===================  ===================
 ``clk`` at SS, skew               256.4 ps, 39.2 ps    256.5 ps, 39.2 ps
 ``clk`` at FF, skew               159.0 ps, 26.6 ps    159.0 ps, 26.5 ps
-``ring_clk`` at SS, skew          122.5 ps, 9.0 ps     123.1 ps, 8.5 ps
-``ring_clk`` at FF, skew          76.1 ps, 6.6 ps      76.6 ps, 6.4 ps
+``ring_clk`` at SS, skew          122.5 ps, 9.0 ps     123.2 ps, 8.7 ps
+``ring_clk`` at FF, skew          76.1 ps, 6.6 ps      76.6 ps, 6.6 ps
 ================================  ===================  ===================
 
 A top balanced to release 1.1 needs no change of its clock tree for
-release 1.2: the means move by at most 0.6 ps. The Liberty views' arcs move
-by less than 1 ps, except the arcs of the configuration ring inputs, whose
-logic gained the alias decode (section 7.3 of the release notes). The
+release 1.2: the means move by at most 0.7 ps. The Liberty views' arcs move
+by less than 1 ps, except those of ``wt_valid`` and ``syn_ready``. Both
+outputs are gated by the core reset, whose root net now also feeds the
+alias clear, and their clock-to-output arcs grow by 10 to 16 ps (slack at
+``wt_valid`` 192.6 ps at SS, against 207.1 ps in release 1.1). The
 Liberty and LEF headers name ``build/flow/7_eco.odb``, since the base's view
 script writes the flow folder's name; the ECO's database is
 ``build/eco/7_eco.odb`` in the patched copy ``build/eco1``.

@@ -374,7 +374,22 @@ The copy is synthesized by the base's script, and the ECO stages
 (``eco/eco1_*.tcl``) patch release 1.1's final database. The sign-off
 configuration is ``signoff/konini_bpd_eco1.toml``, run in the copy.
 
-RELEASE_LINES
+Release 1.2 is run 19 (``runs/r17_release12.rst``). ``make signoff`` in a
+clean clone of commit ``415dc04``, with ``build/`` linked to an empty folder
+and 12 threads, rebuilt and signed off release 1.1 and ran the ECO's first
+stages. The clone was then moved to commit ``bfdce6a``, which adds the
+setup round of section 7.2 and changes neither the base nor those stages,
+and ``make eco1-signoff`` finished release 1.2 from the stage stamps. Then
+``signoff run signoff/konini_bpd_eco1.toml --release`` ran in the copy. The
+verdict lines were::
+
+   SIGNOFF PASS konini_bpd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS konini_bpd_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+   SIGNOFF PASS konini_bpd_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+
+All 16 own checks of release 1.1 and all 12 of the ECO layout passed. The
+base's final database and DEF have release 1.1's SHA-256 sums, and the
+ECO's final database and DEF equal those of development run 20.
 
 7.2 What changed
 ----------------
@@ -384,19 +399,97 @@ RELEASE_LINES
   event of that cycle. An OR2 forces select bit 4 low for reads of the
   aliases, so that the read multiplexer of release 1.1 serves them, and an
   OR2 sets the revision bit of ``IDENT``.
+- A setup round after the route gives the two paths under 40 ps at SS a
+  BUFx6f each beside their slowest gate. The new wires had cost the worst
+  path 4.1 ps of coupling (runs/r17_release12.rst).
 - No flop, clock gate or clock buffer was added, and no start cell moved or
-  changed. The new cells sit on sites that 483 fillers held.
+  changed. The new cells sit on sites that fillers held.
 - The clock tree's cells and sinks are release 1.1's. The router rerouted
   some clock trunk nets around the new wires (section 7.3).
 
-CHANGED_FIGURES
+7.3 What is signed off
+----------------------
+
+Sign-off's ``frozen`` check compares the final layout with
+``build/flow/6_final.odb`` and keeps its ports, pins, pin order, outline,
+placement and clock tree: 145 cells added, none removed, resized or moved,
+and 313 nets rerouted, against bounds of 320, 0, 0 and 800 (twice the
+estimate of 160 cells and 400 nets). ``equiv`` proves the final netlist
+against the copy's netlist register by register. The main figures are
+listed below beside release 1.1's, both from sign-off.
+
+=====================================  ===================  ===================
+Figure                                 Release 1.1          Release 1.2
+=====================================  ===================  ===================
+Setup slack, func SS                   +38.3 ps             +41.4 ps
+Hold slack, FF, both modes             +11.3 ps             +11.3 ps
+Power on the workload, TT              64.20 mW             64.21 mW
+Static IR drop, VDD and VSS            1.34%, 1.39%         1.34%, 1.39%
+Placed cells                           51,042               51,187
+Wire length                            377,664 um           379,422 um
+Router and DRC markers                 0 and 0              0 and 0
+Workload step, iteration               4,066, 254 cycles    4,066, 254 cycles
+=====================================  ===================  ===================
+
+Every other slack of both modes at SS, TT and FF is within 1 ps of release
+1.1's (``runs/r17_release12.rst``). ``signoff/pending`` holds no row.
 
 7.4 Views
 ---------
 
-VIEWS_TABLE
+The ECO database's views are written by the base's view script into
+``build/eco1/build/eco/views/``. The LEF and the four Liberty files are
+committed in ``views_eco1/`` and listed under the ECO configuration's
+``[[rebuilt]]``, while ``views/`` keeps release 1.1's under the base
+configuration. The sums are those of run 19's files (``runs/r17/sha256.txt``).
+
+===========================  ===========  ==================================================================
+View                         Committed    SHA-256 of the release build's file
+===========================  ===========  ==================================================================
+``konini_bpd.lef``           yes          ``09845abf5e5dd66d39913d391004d6d00b30e1e176b3255629cefa8ac35f2316``
+``konini_bpd_SS.lib``        yes          ``0297070c8401e407a8ee184e66d8d74aedf5ddb7975ca4700acda04f9094984e``
+``konini_bpd_FF.lib``        yes          ``a348e765689772bbead0e7e6e405604ee868c81e350e7d319a9fc29d8e517d93``
+``konini_bpd_shift_SS.lib``  yes          ``89e0b44f218e2ce74fac03f6689e86309f203891fe28d8cb92d95cdc79a8c3ae``
+``konini_bpd_shift_FF.lib``  yes          ``be8f873639a388e172908293ab02e4c96f46b60737c68e6f4949fc3790d2cb80``
+``konini_bpd.v`` (netlist)   no           ``d7a8b7d21c5042704370c446841fc47e33735e23f1d6e0367506a9a02534794f``
+``konini_bpd.spef``          no           ``40f123ab25d0ace7b162f1b104fd518145dba212e8046d3ca040d685ccb398c7``
+``konini_bpd.sdc``           no           ``fccba0b4b43194c8204dbfd99b9940bb81b168edff47703379850d8fcca0ca74``
+``7_eco.gds``                no           ``582bfe557f2e0c9d506ebcf27767a3da3a9fa2673aae22763161cf98e0d23551``
+===========================  ===========  ==================================================================
+
+The SDC is release 1.1's. The headers of the LEF and Liberty files name
+``build/flow/7_eco.odb``, because the base's view script writes the flow
+folder's name. The ECO's database is ``build/eco/7_eco.odb`` in the copy.
 
 7.5 Known limitations
 ---------------------
 
-LIMITATIONS
+The limitations of sections 5 and 6.7 stand, except those below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Limitation
+     - In release 1.2
+   * - Reset-path output arcs
+     - The alias clear is qualified by the core reset taken from the root
+       net ``core_rst_n``, which also gates ``wt_valid`` and ``syn_ready``.
+       The extra load makes their clock-to-output path through the core
+       reset 14.5 ps slower at SS (slack at ``wt_valid`` 207.1 to 192.6 ps,
+       run 18), and their Liberty arcs grow by 10 to 16 ps. Taking the reset
+       from a buffered branch of ``core_rst_n`` would avoid it.
+   * - Router markers of the released layout
+     - OpenROAD's detailed router finds 11 to 16 markers of its own in
+       release 1.1's layout and stops on two pins it finds no access point
+       for (DRT-1231). The ECO routes those two pins' nets again
+       (``eco/eco1_access_pins.txt``). Sign-off's ``routing`` and ``drc``
+       pass on both layouts.
+   * - Removed fillers
+     - Sign-off counts no filler as a change, so ``[frozen] except`` lists
+       none. The removed fillers are in the ECO stage's reports.
+   * - Mutants
+     - The ECO configuration draws its mutants from the patched RTL, so its
+       survivors are not release 1.1's (section 7.3).
+   * - Hold margin
+     - Hold at FF stays at +11.3 ps, 1.3 ps over the design margin.

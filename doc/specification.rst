@@ -592,15 +592,17 @@ Release 1.1 is signed off and frozen, so release 1.2 is made as an ECO on its
 database. The base's RTL, constraints and flow scripts stay as released, and
 ``make`` still rebuilds release 1.1's database from them. The RTL change is
 the patch ``eco/rtl.patch``, which ``make`` applies to a copy of the checkout
-under ``build/``. Any testbench change for release 1.2 is a patch in ``eco/``
-as well. The copy is synthesized with the base's synthesis script, so the
+under ``build/``, with the model and testbench patches ``eco/model.patch``
+and ``eco/tb.patch``. The copy is synthesized with the base's synthesis script, so the
 base netlist is left untouched.
 
 A script stage then works on release 1.1's final database
 (``build/flow/6_final.odb``). It finds the registers and nets of the change
 by query and inserts the new logic. The new cells are placed next to their
 loads, and every other cell stays where it is, apart from the fillers on the
-sites that the new cells take. Only the changed nets are routed again.
+sites that the new cells take. The changed nets are routed again, and the
+router may reroute neighbouring nets where the new wires crowd them. The
+sign-off configuration bounds the count of rerouted nets.
 
 The ECO has its own sign-off configuration, ``signoff/konini_bpd_eco1.toml``.
 It includes ``signoff/konini_bpd_eco1.limits.toml``, whose limits are the

@@ -186,3 +186,21 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - 0
      - -
      - ``r17_release12.rst``
+   * - 19
+     - release 1.2: make signoff (release 1.1 SIGNOFF PASS, ECO SIGNOFF PASS); --release SIGNOFF PASS
+     - +41.4
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 7,312
+     - ``r17_release12.rst``
+   * - 20
+     - run 18's route with the setup round of two buffers (development)
+     - +41.4
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - -
+     - ``r17_release12.rst``
