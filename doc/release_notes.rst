@@ -489,7 +489,10 @@ The limitations of sections 5 and 6.7 stand, except those below.
      - Sign-off counts no filler as a change, so ``[frozen] except`` lists
        none. The removed fillers are in the ECO stage's reports.
    * - Mutants
-     - The ECO configuration draws its mutants from the patched RTL, so its
-       survivors are not release 1.1's (section 7.3).
+     - The ECO configuration draws its mutants from the patched RTL. Its
+       draw left survivors 20 (``bpd_conflict_detector.v`` line 175) and 99
+       (``bpd_ring_node.v`` line 147) without a test. Number 97
+       (``bpd_ring_bridge.v`` line 133, ``req_seen_q`` stuck at 0), a
+       survivor of release 1.1, is caught by the patched ``test=ring``.
    * - Hold margin
      - Hold at FF stays at +11.3 ps, 1.3 ps over the design margin.

@@ -338,3 +338,15 @@ set (``register 03 reads 000b after its alias read, expected 0003``) and the
 sticky check itself never failed. The check can meet a dropped event of the
 serving cycle only by chance in the polled runs, so the sweeps in
 ``+test=limits`` cover that case.
+
+5.3 Mutants of release 1.2
+--------------------------
+
+Sign-off's ``mutants`` check of the ECO configuration draws from the patched
+RTL and runs the patched bench. In run 19 it caught 29 of 30 mutants over
+all modules and 19 of 20 in control logic. The survivors were numbers 20
+(``bpd_conflict_detector.v`` line 175) and 99 (``bpd_ring_node.v`` line
+147), which also survive release 1.1's draw. Number 97, ``bpd_ring_bridge.v``
+line 133 with ``req_seen_q`` stuck at 0, survives release 1.1's bench and is
+caught by the patched ``test=ring``, since a transfer served twice clears an
+alias's register twice.
