@@ -306,6 +306,7 @@
     wt_must_idle      = 0;
     beat_open         = 1;
     priming_bound     = case_records + 16 + 2 * case_stall_per_pass;
+    alias_clear_totals();
     reg_set(REG_CONTROL, 16'h0001);
     enable_edge  = core_cycle;
     engine_state = ENGINE_ENABLED;
@@ -343,16 +344,25 @@
     int          passes;
 
     stage = {"end of ", case_name};
-    reg_expect(REG_STEPS, 16'(case_steps));
-    reg_expect(REG_TAG_ERRORS, 16'(case_tag_errors));
+    register_total(REG_STEPS, value);
+    if (value != case_steps) begin
+      fail($sformatf("STEPS %0d at the end of %0d steps", value, case_steps));
+    end
+    register_total(REG_TAG_ERRORS, value);
+    if (value != case_tag_errors) begin
+      fail($sformatf("TAG_ERRORS %0d, expected %0d", value, case_tag_errors));
+    end
     status = 16'h0000;
     status[ST_ENABLED]   = 1'b1;
     status[ST_PRIMED]    = 1'b1;
     status[ST_TAG_ERROR] = case_tag_errors > 0;
     status[ST_OVERRUN]   = overrun_cycles > 0;
-    reg_expect(REG_STATUS, status);
+    register_total(REG_STATUS, value);
+    if (16'(value) !== status) begin
+      fail($sformatf("STATUS %04h at the end of the case, expected %04h", value, status));
+    end
 
-    read_register(REG_ITERATION_CYCLES, value);
+    register_total(REG_ITERATION_CYCLES, value);
     iteration_cycles = value;
     if (case_iterations == 1) begin
       if (value != 0) begin
@@ -367,7 +377,7 @@
                      value, case_records + 6 + case_stall_per_pass));
     end
 
-    read_register(REG_CONFLICT_CYCLES, value);
+    register_total(REG_CONFLICT_CYCLES, value);
     conflict_cycles = value;
     passes = 1 + case_iterations * case_steps;
     if (case_conflict_free) begin
@@ -386,7 +396,7 @@
 
     // At five lanes an address gives more posteriors than a beat holds, so the
     // output holds the last iteration for at least the surplus beats of a step.
-    read_register(REG_BACKPRESSURE_CYCLES, value);
+    register_total(REG_BACKPRESSURE_CYCLES, value);
     if (ready_was_high && (value < case_steps * (case_beats_per_step - case_records) ||
                            value > 2 * case_steps * (case_beats_per_step - case_records))) begin
       fail($sformatf("BACKPRESSURE_CYCLES %0d with wt_ready high throughout, %0d surplus beats per step",
@@ -403,7 +413,7 @@
     ready_mode    = ready;
     ready_percent = percent;
     case_enable(mode, period);
-    case_wait_done();
+    case_wait_polled();
     ready_mode = READY_HIGH;
     case_check_end(ready == READY_HIGH);
   endtask

@@ -82,6 +82,7 @@
   // matcher readiness
   int          ready_mode;
   int          ready_percent;
+  longint      ready_low_from;
   longint      ready_low_until;
   int          long_low_beat;
   int          long_low_cycles;
@@ -90,6 +91,11 @@
   int          sweep_left;
   bit          sweep_low;
   int          ready_low_cycles;
+
+  // sticky events and single-cycle syn_valid
+  longint      tag_error_edges [$];
+  longint      overrun_edges [$];
+  longint      poke_edge;
 
   // ===========================================================================
   // Edge counters
@@ -185,7 +191,7 @@
   function automatic bit ready_decide(input longint edge_now);
     bit decision;
 
-    if (edge_now < ready_low_until) begin
+    if (edge_now >= ready_low_from && edge_now < ready_low_until) begin
       return 1'b0;
     end
     case (ready_mode)
@@ -284,6 +290,9 @@
       fail($sformatf("weight beat %0d (step %0d, beat %0d): expected %014h, seen %014h",
                      beat_count, step, index, beat_expect[beat_count][55:0], data));
       return;
+    end
+    if (index == 0) begin
+      first_beat_edge[step] = edge_now;
     end
     if (data[55]) begin
       last_beat_edge[step] = edge_now;
@@ -388,16 +397,33 @@
       syn_data = $urandom;
     end
     syn_rule(edge_now, ready_seen);
+
+    // A poke raises syn_valid for one cycle against a low syn_ready, which
+    // sets OVERRUN at a known edge and takes no round.
+    if (edge_now == poke_edge && !feed_waiting && !probe_waiting) begin
+      if (ready_seen !== 1'b0) begin
+        fail("syn_ready not low at the single-cycle syn_valid");
+      end
+      syn_valid = 1'b1;
+      syn_data  = feed_round[feed_next];
+      overrun_cycles = overrun_cycles + 1;
+      overrun_edges.push_back(edge_now + 1);
+    end
     if (feed_waiting && ready_seen !== 1'b1) begin
       round_wait_cycles = round_wait_cycles + 1;
       if (engine_state == ENGINE_ENABLED) begin
         overrun_cycles = overrun_cycles + 1;
+        overrun_edges.push_back(edge_now + 1);
       end
     end
     round_taken = feed_waiting && ready_seen === 1'b1;
     probe_taken = probe_waiting && ready_seen === 1'b1;
     if (round_taken || probe_taken) begin
       syn_accept_edge = edge_now + 1;
+    end
+    if (round_taken && engine_state == ENGINE_ENABLED && feed_next > 0 &&
+        feed_round[feed_next][31:24] != feed_round[feed_next - 1][31:24] + 8'd1) begin
+      tag_error_edges.push_back(edge_now + 1);
     end
     if (round_taken) begin
       round_accept_edge[feed_next] = edge_now + 1;

@@ -55,6 +55,7 @@
   `include "konini_bpd_tb_ring.svh"
   `include "konini_bpd_tb_case.svh"
   `include "konini_bpd_tb_tests.svh"
+  `include "konini_bpd_tb_alias.svh"
 
   // ===========================================================================
   // Clocks

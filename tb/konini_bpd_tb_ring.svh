@@ -16,6 +16,17 @@
   localparam logic [7:0] REG_BACKPRESSURE_CYCLES = 8'h08;
   localparam logic [7:0] REG_IDENT               = 8'h0F;
 
+  // read-and-clear aliases of 0x03 to 0x08
+  localparam logic [7:0] ALIAS_OFFSET            = 8'h10;
+  localparam logic [7:0] ALIAS_STATUS            = 8'h13;
+  localparam logic [7:0] ALIAS_TAG_ERRORS        = 8'h14;
+  localparam logic [7:0] ALIAS_STEPS             = 8'h15;
+  localparam logic [7:0] ALIAS_CONFLICT_CYCLES   = 8'h16;
+  localparam logic [7:0] ALIAS_ITERATION_CYCLES  = 8'h17;
+  localparam logic [7:0] ALIAS_BACKPRESSURE      = 8'h18;
+
+  localparam logic [3:0] IDENT_REVISION          = 4'd1;
+
   localparam int CMD_WRITE    = 0;
   localparam int CMD_READ     = 1;
   localparam int CMD_STORE    = 2;
@@ -430,7 +441,7 @@
 
     stage = "IDENT";
     reg_read(REG_IDENT, value);
-    if (value[15:8] !== 8'h4B || value[7:4] !== 4'h0 || (value[3:0] !== 4'd4 && value[3:0] !== 4'd5)) begin
+    if (value[15:8] !== 8'h4B || value[7:4] !== IDENT_REVISION || (value[3:0] !== 4'd4 && value[3:0] !== 4'd5)) begin
       fail($sformatf("IDENT reads %04h", value));
     end
     dut_lanes = int'(value[3:0]);

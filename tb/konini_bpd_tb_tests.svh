@@ -14,7 +14,7 @@
       "resets":       return 250_000.0;
       "bridge":       return 400_000.0;
       "ring":         return 150_000.0;
-      "limits":       return 200_000.0;
+      "limits":       return 450_000.0;
       "reenable":     return 300_000.0;
       "random":       return 200_000.0;
       "stepfull":     return 250_000.0;
@@ -82,7 +82,9 @@
 
     ready_mode        = READY_HIGH;
     ready_percent     = 100;
+    ready_low_from    = 0;
     ready_low_until   = 0;
+    poke_edge         = -1;
     long_low_beat     = -1;
     long_low_cycles   = 0;
     sweep_index       = 0;
@@ -110,6 +112,9 @@
     set_records     = 256;
     case_tag_errors = 0;
     tag_pattern     = 0;
+    alias_polling   = 0;
+    poll_stop       = 0;
+    alias_clear_totals();
   endtask
 
   // Both resets are held from time zero for the minimum length and released
@@ -161,7 +166,7 @@
     reg_expect(REG_CONFLICT_CYCLES, 16'h0000);
     reg_expect(REG_ITERATION_CYCLES, 16'h0000);
     reg_expect(REG_BACKPRESSURE_CYCLES, 16'h0000);
-    reg_expect(REG_IDENT, 16'h4B00 | 16'(dut_lanes));
+    reg_expect(REG_IDENT, {8'h4B, IDENT_REVISION, 4'(dut_lanes)});
     set_iterations = 16;
     set_records    = 256;
   endtask
@@ -206,11 +211,12 @@
 
     case_load("workload");
     case_configure();
-    ready_mode = READY_HIGH;
+    ready_mode    = READY_HIGH;
+    alias_polling = 1;
     $display("FIGURE active_start_ns %0d", longint'($realtime));
     case_enable(FEED_PERIODIC, 1000);
-    case_wait_done();
-    $display("FIGURE active_end_ns %0d", longint'($realtime));
+    case_wait_polled();
+    $display("FIGURE active_end_ns %0d", longint'(wait_done_time));
 
     stage = "workload figures";
     if (round_wait_cycles != 0) begin
@@ -225,9 +231,9 @@
       end
     end
     $display("FIGURE step_cycles %0d", worst);
-    read_register(REG_ITERATION_CYCLES, value);
+    register_total(REG_ITERATION_CYCLES, value);
     $display("FIGURE iteration_cycles %0d", value);
-    read_register(REG_CONFLICT_CYCLES, value);
+    register_total(REG_CONFLICT_CYCLES, value);
     $display("FIGURE conflict_cycles %0d", value);
     case_check_end(1);
   endtask
@@ -236,6 +242,7 @@
   // conflicts
   // ===========================================================================
   task automatic test_conflicts();
+    alias_polling = 1;
     case_load("conflicts");
     if (case_stall_per_pass == 0) begin
       fail("case conflicts has no bank conflict");
@@ -298,6 +305,7 @@
     // Lows of one to three cycles over every phase of the beat stream. The
     // conflict-free full store gives one beat per cycle, which is what fills
     // the skid buffer, so every pass there must set the stall.
+    alias_polling = 1;
     case_load("limits_full");
     for (int pass = 0; pass < 3; pass++) begin
       stage      = $sformatf("wt_ready sweep on limits_full, %0d", pass);
@@ -372,7 +380,8 @@
   // Core reset of minimum length at a random phase, with a round waiting on
   // syn_ready, a request refused and one forwarded while it lasts, and a
   // register read in the first ring packet that can see the release.
-  task automatic core_reset_checked();
+  task automatic core_reset_checked(input logic [7:0] refused_address, input logic [7:0] first_address,
+                                    input logic [15:0] first_value);
     int     refused_id;
     int     forward_id;
     int     first_id;
@@ -399,7 +408,7 @@
 
     // ring traffic while the core is in reset
     ring_wait_edge(fall_ring + 1);
-    reg_post(0, CMD_READ, REG_STATUS, 16'hA55A, REFUSE, 1, refused_id);
+    reg_post(0, CMD_READ, refused_address, 16'hA55A, REFUSE, 1, refused_id);
     reg_post(2, CMD_WRITE, REG_ITERATIONS, 16'd5, EITHER, 1, forward_id);
     #(fall_time + 100.0 - $realtime);
     core_reset_release();
@@ -410,7 +419,7 @@
       @(negedge clk);
     end
     #(0.1);
-    reg_post(0, CMD_READ, REG_IDENT, 16'hA55A, ACCEPT, 1, first_id);
+    reg_post(0, CMD_READ, first_address, 16'hA55A, ACCEPT, 1, first_id);
     core_reset_settle();
     wait_cycles(2);
     if (syn_accept_edge < release_edge + 5 || syn_accept_edge > release_edge + 8) begin
@@ -420,8 +429,9 @@
     ring_wait(first_id);
     ring_wait(refused_id);
     ring_wait(forward_id);
-    if (packet_value[first_id] !== (16'h4B00 | 16'(dut_lanes))) begin
-      fail($sformatf("IDENT reads %04h in the first packet after the core reset", packet_value[first_id]));
+    if (packet_value[first_id] !== first_value) begin
+      fail($sformatf("register %02h reads %04h in the first packet after the core reset, expected %04h",
+                     first_address, packet_value[first_id], first_value));
     end
     check_register_defaults();
   endtask
@@ -516,6 +526,52 @@
     reg_expect(REG_RECORDS, 16'(set_records));
   endtask
 
+  // Ring reset that takes effect after the core has served an alias read of
+  // STEPS and before its response leaves, so the value is lost. An alias read
+  // sent inside the reset is dropped and clears nothing, and one in the first
+  // packet after the release finds STEPS clear.
+  task automatic ring_reset_alias_cut();
+    int          cut_id;
+    int          inside_id;
+    int          first_id;
+    int          conflicts;
+    real         fall_time;
+
+    ring_drain();
+    reg_expect(REG_STEPS, 16'(case_steps));
+    read_register(REG_CONFLICT_CYCLES, conflicts);
+    if (conflicts == 0) begin
+      fail("no CONFLICT_CYCLES to keep through the ring reset");
+    end
+    reg_post(0, CMD_READ, ALIAS_STEPS, 16'hA55A, EITHER, 1, cut_id);
+    ring_wait_sent(cut_id);
+
+    // served within eight ring cycles after the packet ends
+    ring_wait_edge(packet_header[cut_id] + 12);
+    fall_time = $realtime;
+    ring_reset_assert();
+    reg_post(0, CMD_READ, ALIAS_CONFLICT_CYCLES, 16'hA55A, EITHER, 3, inside_id);
+    packet_absent[inside_id] = 1;
+    #(fall_time + 100.0 - $realtime);
+    ring_reset_release();
+
+    ring_wait_edge(ring_rise_edge + 4);
+    reg_post(0, CMD_READ, ALIAS_STEPS, 16'hA55A, ACCEPT, 0, first_id);
+    ring_wait(first_id);
+    if (packet_header[first_id] != ring_rise_edge + 5) begin
+      fail($sformatf("first packet after the ring reset driven in ring cycle %0d, release after %0d",
+                     packet_header[first_id], ring_rise_edge));
+    end
+    if (packet_state[cut_id] != PACKET_ABSENT || packet_state[inside_id] != PACKET_ABSENT) begin
+      fail("a read cut by the ring reset left the engine");
+    end
+    if (packet_value[first_id] !== 16'h0000) begin
+      fail($sformatf("STEPS reads %0d after a served alias read whose response the ring reset dropped",
+                     packet_value[first_id]));
+    end
+    reg_expect(REG_CONFLICT_CYCLES, 16'(conflicts));
+  endtask
+
   // Both resets of minimum length, a few ns apart in either order, from
   // wherever the engine happens to be.
   task automatic both_resets_random(input int first_store_id);
@@ -570,14 +626,16 @@
     ready_percent = 70;
     case_enable(FEED_RANDOM, 30);
     wait_beats(case_beats_per_step + case_beats_per_step / 2);
-    core_reset_checked();
+    core_reset_checked(ALIAS_STEPS, REG_IDENT, {8'h4B, IDENT_REVISION, 4'(dut_lanes)});
     stage = "run after the core reset";
     case_run(FEED_STREAM, 0, READY_HIGH, 100);
 
     // core reset alone while idle and disabled
+    // The counters hold the run here, and the core reset clears them, so the
+    // alias read in the first packet after it must find them clear.
     stage = "core reset while disabled";
     engine_disable();
-    core_reset_checked();
+    core_reset_checked(ALIAS_TAG_ERRORS, ALIAS_STEPS, 16'h0000);
 
     // ring reset alone, cores running
     stage = "ring reset in mid-traffic";
@@ -599,6 +657,8 @@
     case_check_end(0);
     reg_expect(REG_CONTROL, 16'h0001);
     reg_expect(REG_RECORDS, 16'(case_records));
+    stage = "ring reset after an alias read was served";
+    ring_reset_alias_cut();
 
     // both resets from random points of a run
     for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
@@ -1016,6 +1076,44 @@
     status_expect(16'b1111_1111_1110_1101, {12'h0, overrun_cycles > 0, 3'b100});
     reg_expect(REG_STEPS, 16'(case_steps));
     reg_expect(REG_TAG_ERRORS, 16'(case_tag_errors));
+
+    // the aliases take no write and no store
+    stage = "alias writes";
+    for (logic [7:0] address = ALIAS_STATUS; address <= ALIAS_BACKPRESSURE; address++) begin
+      reg_refused(address, 16'h0000);
+      reg_refused(address, 16'hFFFF);
+      store_post(0, int'(address), int'(address), garbage, REFUSE, -1, id);
+    end
+    ring_drain();
+    test_alias_disabled();
+  endtask
+
+  // Alias reads while disabled return the counts of the last run and clear
+  // them. PRIMED stays set until the next enable.
+  task automatic test_alias_disabled();
+    logic [15:0] value;
+    logic [15:0] status;
+    logic [15:0] counts [0:5];
+
+    stage = "alias reads while disabled";
+    reg_read(REG_STATUS, status);
+    if (status[ST_TAG_ERROR] !== 1'b1 || status[ST_ENABLED] !== 1'b0) begin
+      fail($sformatf("STATUS reads %04h after a disabled run with tag errors", status));
+    end
+    for (int index = 1; index < 6; index++) begin
+      reg_read(REG_STATUS + 8'(index), counts[index]);
+    end
+    if (counts[1] != 16'(case_tag_errors) || counts[2] != 16'(case_steps) || counts[4] == 0) begin
+      fail("counters changed by refused alias writes and stores");
+    end
+    reg_expect(ALIAS_STATUS, status);
+    reg_expect(REG_STATUS, status & ~16'h000C);
+    for (int index = 1; index < 6; index++) begin
+      reg_expect(ALIAS_STATUS + 8'(index), counts[index]);
+      reg_expect(REG_STATUS + 8'(index), 16'h0000);
+      reg_expect(ALIAS_STATUS + 8'(index), 16'h0000);
+    end
+    reg_expect(ALIAS_STATUS, status & ~16'h000C);
   endtask
 
   // ===========================================================================
@@ -1030,6 +1128,7 @@
     case_load("iterations_one");
     case_run(FEED_STREAM, 0, READY_HIGH, 100);
     case_run(FEED_RANDOM, 20, READY_SWEEP, 0);
+    test_alias_sweeps();
   endtask
 
   // ===========================================================================

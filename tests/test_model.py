@@ -4,6 +4,7 @@
 
 import filecmp
 import os
+import random
 import sys
 
 import pytest
@@ -390,3 +391,145 @@ def test_case_parameters():
         assert [word >> 24 for word in tables["rounds"]] == list(range(rounds))
         replay = model.simulate(lanes, records, iterations, tables["store"], tables["rounds"])
         assert replay == tables["beats"]
+
+
+# -----------------------------------------------------------------------------
+# Registers
+# -----------------------------------------------------------------------------
+
+COUNTERS = [
+    (model.ADDRESS_TAG_ERRORS, "tag_error"),
+    (model.ADDRESS_STEPS, "step_done"),
+    (model.ADDRESS_CONFLICT_CYCLES, "conflict_stall"),
+    (model.ADDRESS_BACKPRESSURE_CYCLES, "backpressure_stall"),
+]
+
+
+def event(name, value=True):
+    return model.Events(**{name: value})
+
+
+def test_ident_revision():
+    assert model.Registers(4).read(model.ADDRESS_IDENT) == (True, 0x4B14)
+    assert model.Registers(5).read(model.ADDRESS_IDENT) == (True, 0x4B15)
+
+
+def test_alias_read_returns_and_clears():
+    for address, name in COUNTERS:
+        registers = model.Registers(4)
+        for _ in range(5):
+            registers.clock(event(name))
+        assert registers.read(address) == (True, 5)
+        assert registers.read(address) == (True, 5)
+        assert registers.read(address | model.ALIAS_OFFSET) == (True, 5)
+        assert registers.read(address) == (True, 0)
+        assert registers.read(address | model.ALIAS_OFFSET) == (True, 0)
+
+
+def test_event_in_serving_cycle_is_kept():
+    for address, name in COUNTERS:
+        registers = model.Registers(4)
+        registers.clock(event(name))
+        assert registers.clock(event(name), read=address | model.ALIAS_OFFSET) == (True, 1)
+        assert registers.read(address) == (True, 1)
+
+
+def test_sum_over_alias_reads():
+    generator = random.Random(7)
+    for address, name in COUNTERS:
+        registers = model.Registers(4)
+        total = 0
+        seen = 0
+        for _ in range(2000):
+            happened = generator.random() < 0.3
+            total += happened
+            read = address | model.ALIAS_OFFSET if generator.random() < 0.05 else None
+            result = registers.clock(event(name, happened), read=read)
+            if result is not None:
+                seen += result[1]
+        seen += registers.read(address | model.ALIAS_OFFSET)[1]
+        assert seen == total
+
+
+def test_sticky_bit_seen_once():
+    registers = model.Registers(4)
+    alias = model.ADDRESS_STATUS | model.ALIAS_OFFSET
+    registers.clock(model.Events(tag_error=True))
+    registers.clock(model.Events(tag_error=True))
+    assert registers.read(alias)[1] & model.STATUS_TAG_ERROR
+    assert not registers.read(alias)[1] & model.STATUS_TAG_ERROR
+
+    # set again in the serving cycle: cleared and set, so seen by the next read
+    value = registers.clock(model.Events(overrun=True), read=alias)[1]
+    assert not value & model.STATUS_OVERRUN
+    assert registers.read(model.ADDRESS_STATUS)[1] & model.STATUS_OVERRUN
+    assert registers.read(alias)[1] & model.STATUS_OVERRUN
+    assert registers.read(alias)[1] == 0
+
+
+def test_status_alias_clears_only_sticky_bits():
+    registers = model.Registers(4)
+    registers.write(model.ADDRESS_CONTROL, 1)
+    registers.primed = True
+    registers.window_pending = True
+    registers.clock(model.Events(tag_error=True, overrun=True))
+    status = registers.read(model.ADDRESS_STATUS)[1]
+    assert status == 0x2F
+    assert registers.read(model.ADDRESS_STATUS | model.ALIAS_OFFSET) == (True, status)
+    assert registers.read(model.ADDRESS_STATUS) == (True, 0x23)
+
+
+def test_iteration_cycles_alias():
+    registers = model.Registers(4)
+    alias = model.ADDRESS_ITERATION_CYCLES | model.ALIAS_OFFSET
+    registers.clock(model.Events(iteration=70))
+    registers.clock(model.Events(iteration=60))
+    assert registers.read(model.ADDRESS_ITERATION_CYCLES) == (True, 70)
+
+    # a shorter iteration ending in the serving cycle replaces the value cleared
+    assert registers.clock(model.Events(iteration=50), read=alias) == (True, 70)
+    assert registers.read(model.ADDRESS_ITERATION_CYCLES) == (True, 50)
+    assert registers.clock(model.Events(iteration=50), read=alias) == (True, 50)
+    assert registers.read(alias) == (True, 50)
+    assert registers.read(alias) == (True, 0)
+
+
+def test_aliases_refuse_writes_and_stores():
+    registers = model.Registers(4)
+    for _ in range(3):
+        registers.clock(model.Events(step_done=True))
+    for address in model.ALIASES:
+        assert not registers.write(address, 0)
+        assert not registers.write(address, 0xFFFF)
+        assert not registers.store(address)
+    assert registers.read(model.ADDRESS_STEPS) == (True, 3)
+    assert registers.read(0x10) == (False, None)
+    assert registers.read(0x19) == (False, None)
+    assert registers.read(0x1F) == (False, None)
+
+
+def test_alias_reads_while_disabled_and_enabled():
+    registers = model.Registers(4)
+    registers.write(model.ADDRESS_CONTROL, 1)
+    registers.clock(model.Events(step_done=True))
+    registers.write(model.ADDRESS_CONTROL, 0)
+    assert registers.read(model.ADDRESS_STEPS) == (True, 1)
+    assert registers.read(model.ADDRESS_STEPS | model.ALIAS_OFFSET) == (True, 1)
+    assert registers.read(model.ADDRESS_STEPS) == (True, 0)
+
+    # the rising enable clears everything, the core reset too
+    registers.clock(model.Events(step_done=True, tag_error=True))
+    registers.write(model.ADDRESS_CONTROL, 1)
+    assert registers.read(model.ADDRESS_STEPS | model.ALIAS_OFFSET) == (True, 0)
+    assert registers.read(model.ADDRESS_STATUS)[1] == model.STATUS_ENABLED
+    registers.clock(model.Events(conflict_stall=True))
+    registers.reset()
+    assert registers.read(model.ADDRESS_CONFLICT_CYCLES | model.ALIAS_OFFSET) == (True, 0)
+
+
+def test_counter_saturates():
+    registers = model.Registers(4)
+    registers.steps = model.COUNTER_MAX
+    registers.clock(model.Events(step_done=True))
+    assert registers.read(model.ADDRESS_STEPS | model.ALIAS_OFFSET) == (True, model.COUNTER_MAX)
+    assert registers.read(model.ADDRESS_STEPS) == (True, 0)
