@@ -13,6 +13,9 @@ SIGNOFF   := signoff
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
+# The flow takes the clk period from flow/settings.tcl, never from the caller
+unexport CLK_PERIOD_PS
+
 COMMON    := flow/settings.tcl flow/load.tcl constraints/func.sdc
 
 # =============================================================================

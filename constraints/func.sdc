@@ -4,9 +4,19 @@
 # Times in ps, capacitances in fF.
 
 # =============================================================================
+# Core clock period
+# =============================================================================
+# The grade sets the functional period of clk in ps (1000 at 1.0 GHz, 909 at
+# 1.1 GHz). The port budgets are shares of it, as the neighbours run on clk.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  error "CLK_PERIOD_PS is not set"
+}
+set core_period $::env(CLK_PERIOD_PS)
+
+# =============================================================================
 # Clocks
 # =============================================================================
-create_clock -name clk      -period 1000  [get_ports clk]
+create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -49,19 +59,19 @@ set ring_clock [at_mean_arrival ring_clk]
 # clk: west, syndrome intake
 # =============================================================================
 set syndrome_inputs [get_ports {syn_valid syn_data[*]}]
-set_input_delay  {*}$core_clock -max 450 $syndrome_inputs
+set_input_delay  {*}$core_clock -max [expr {0.45 * $core_period}] $syndrome_inputs
 set_input_delay  {*}$core_clock -min 0   $syndrome_inputs
-set_output_delay {*}$core_clock -max 450 [get_ports syn_ready]
+set_output_delay {*}$core_clock -max [expr {0.45 * $core_period}] [get_ports syn_ready]
 set_output_delay {*}$core_clock -min 0   [get_ports syn_ready]
 
 # =============================================================================
 # clk: east, weights to the matcher
 # =============================================================================
-set_input_delay  {*}$core_clock -max 400 [get_ports wt_ready]
+set_input_delay  {*}$core_clock -max [expr {0.40 * $core_period}] [get_ports wt_ready]
 set_input_delay  {*}$core_clock -min 0   [get_ports wt_ready]
 
 set weight_outputs [get_ports {wt_valid wt_data[*]}]
-set_output_delay {*}$core_clock -max 400 $weight_outputs
+set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] $weight_outputs
 set_output_delay {*}$core_clock -min 0   $weight_outputs
 
 # =============================================================================
@@ -73,9 +83,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_inputs  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$core_clock -max 500 $core_scan_inputs
+set_input_delay  {*}$core_clock -max [expr {0.50 * $core_period}] $core_scan_inputs
 set_input_delay  {*}$core_clock -min 0   $core_scan_inputs
-set_output_delay {*}$core_clock -max 500 $core_scan_outputs
+set_output_delay {*}$core_clock -max [expr {0.50 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_clock -min 0   $core_scan_outputs
 
 # =============================================================================
@@ -100,7 +110,7 @@ set_output_delay {*}$ring_clock -min 0    [get_ports {scan_out[16]}]
 # Both resets are asynchronous and enter through their synchronizers. The path
 # to the synchronizer clear is bounded to one core period, and hold is not
 # checked because the release is retimed by the synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # =============================================================================
@@ -109,7 +119,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The clocks are asynchronous. Bridge requests and acknowledges end on
 # two-flop synchronizers and the bridge data is held stable by the four-phase
 # handshake, so each crossing is bounded to one core period without a hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -10,6 +10,14 @@ set lanes              4
 set flow_dir           build/flow
 set thread_count       12
 
+# Functional clk period in ps that the block is built and repaired at, the
+# 1.1 GHz grade. The constraints read it from the environment, where a report
+# of the same database at 1.0 GHz sets 1000 instead.
+set clk_period_ps      909
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  set ::env(CLK_PERIOD_PS) $clk_period_ps
+}
+
 # =============================================================================
 # Platform
 # =============================================================================

@@ -15,13 +15,16 @@ name = "fakeram_256x64"
 # =============================================================================
 # Modes
 # =============================================================================
+# The constraints take the functional clk period, here the block's 1.0 GHz
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
 
 # =============================================================================
 # Scan
