@@ -79,9 +79,6 @@ picture: place
 # Clock tree, routing, finish, hand-off views and ECO
 include flow/backend.mk
 
-# Release 1.2, the ECO on release 1.1
-include eco/eco1.mk
-
 # =============================================================================
 # Checks
 # =============================================================================
@@ -125,6 +122,7 @@ check-floorplan-fails:
 
 early:
 	$(SIGNOFF) run signoff/konini_bpd.toml --early $(FLOW)/3_place.odb --out build/signoff-early
+	$(SIGNOFF) run signoff/konini_bpd_1g1.toml --early $(FLOW)/3_place.odb --out build/signoff-early-1g1
 
 # =============================================================================
 # Own simulations and CI

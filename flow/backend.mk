@@ -54,16 +54,17 @@ check-final: views
 	$(MAKE) check-floorplan-fails
 	scripts/final_checks.sh
 
-# Builds release 1.1 to GDS and its views, runs the sign-off command on it
-# and the project's own checks, then does the same for release 1.2 in its
-# patched copy (eco/eco1.mk). Every part always runs; any failing fails the
+# Builds the block to GDS and its views, signs off the one final database at
+# 1.0 GHz (konini_bpd) and at 1.1 GHz (konini_bpd_1g1), and runs the
+# project's own checks. Every part always runs, and any failure fails the
 # target. The verdicts are the last lines of build/signoff/signoff.log and
-# build/eco1/build/signoff/signoff.log.
+# build/signoff/signoff_1g1.log.
 signoff: views
 	@mkdir -p build/signoff
 	$(SIGNOFF) run signoff/konini_bpd.toml --record 2>&1 | tee build/signoff/signoff.log; \
 	status=$${PIPESTATUS[0]}; \
+	$(SIGNOFF) run signoff/konini_bpd_1g1.toml --record 2>&1 | tee build/signoff/signoff_1g1.log; \
+	grade=$${PIPESTATUS[0]}; \
 	$(MAKE) check-final; own=$$?; \
-	$(MAKE) eco1-signoff; eco=$$?; \
-	echo "signoff exit $$status, own checks exit $$own, release 1.2 exit $$eco"; \
-	[ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$eco -eq 0 ]
+	echo "signoff exit $$status, 1.1 GHz grade exit $$grade, own checks exit $$own"; \
+	[ $$status -eq 0 ] && [ $$grade -eq 0 ] && [ $$own -eq 0 ]

@@ -29,14 +29,9 @@ step() {
 # Model and vectors
 step model_tests python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
-# Sign-off on the sources
+# Sign-off on the sources, at 1.0 GHz and for the 1.1 GHz grade
 step signoff_function signoff run signoff/konini_bpd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
-
-# Release 1.2: the patches apply to a copy, whose model tests and ECO
-# configuration's lock, design and bench pass
-step eco1_copy make eco1-copy
-step eco1_model_tests bash -c "cd build/eco1 && python3 -m pytest -q -p no:cacheprovider tests/test_model.py"
-step eco1_signoff_function make eco1-ci
+step signoff_function_1g1 signoff run signoff/konini_bpd_1g1.toml --only lock,design,bench -j 8 --out build/signoff-ci-1g1
 
 # Own simulations
 step xcheck_rtl scripts/run_xcheck.sh
@@ -51,6 +46,7 @@ step output_shift_proof sby -f tests/cases/proofs/output_shift.sby --prefix buil
 # Flow through placement with its checks
 step flow make ci-flow
 step signoff_early signoff run signoff/konini_bpd.toml --early build/flow/3_place.odb --out build/signoff-ci-early
+step signoff_early_1g1 signoff run signoff/konini_bpd_1g1.toml --early build/flow/3_place.odb --out build/signoff-ci-early-1g1
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

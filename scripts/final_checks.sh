@@ -85,6 +85,8 @@ step mutant_proofs output_shift sby -f tests/cases/proofs/output_shift.sby --pre
 # Static IR drop maps of sign-off's solve, a report for the run record
 step ir_map ir_map python3 scripts/ir_map.py build/signoff/konini_bpd/ir --def "$flow/6_final.def" \
   --lef "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef" --out "$out/ir_map"
+step ir_map ir_map_1g1 python3 scripts/ir_map.py build/signoff/konini_bpd_1g1/ir --def "$flow/6_final.def" \
+  --lef "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef" --out "$out/ir_map_1g1"
 must_fail ir_map ir_map_bad "fields" python3 scripts/ir_map.py tests/cases/ir_map_bad --nets VDD --out "$out/ir_map_bad"
 
 echo "final checks: $(grep -c '^PASS' "$summary") passed, $failed failed" | tee -a "$summary"
