@@ -17,6 +17,7 @@ export RTL_FILES
 unexport CLK_PERIOD_PS
 
 COMMON    := flow/settings.tcl flow/load.tcl constraints/func.sdc
+PIN_LEF   := views_eco1/konini_bpd.lef
 
 # =============================================================================
 # Stage runner
@@ -54,7 +55,7 @@ synth:
 	$(call stage,1_synth,design.json $(RTL_FILES) flow/synth.tcl flow/settings.tcl,$(YOSYS) -c flow/synth.tcl)
 
 floorplan: synth
-	$(call stage,2_1_floorplan,$(FLOW)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(COMMON),$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,2_1_floorplan,$(FLOW)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(PIN_LEF) $(COMMON),$(OPENROAD) flow/floorplan.tcl)
 
 scan: floorplan
 	$(call stage,2_2_scan,$(FLOW)/2_1_floorplan.odb flow/scan.tcl $(COMMON),$(OPENROAD) flow/scan.tcl)
@@ -63,7 +64,7 @@ pdn: scan
 	$(call stage,2_3_pdn,$(FLOW)/2_2_scan.odb flow/pdn.tcl $(COMMON),$(OPENROAD) flow/pdn.tcl)
 
 global_place: pdn
-	$(call stage,3_1_global,$(FLOW)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl flow/scan_nets.tcl flow/pins.tcl $(COMMON),$(OPENROAD) flow/place.tcl)
+	$(call stage,3_1_global,$(FLOW)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl flow/scan_nets.tcl flow/pins.tcl $(PIN_LEF) $(COMMON),$(OPENROAD) flow/place.tcl)
 
 place: global_place
 	$(call stage,3_place,$(FLOW)/3_1_global.odb flow/place_opt.tcl $(COMMON),$(OPENROAD) flow/place_opt.tcl)

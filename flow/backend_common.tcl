@@ -82,6 +82,7 @@ set_dont_use $dont_use_cells
 # weak cells out of synthesis. Hold repair may use them: one gives the delay
 # of two or three BUFx2 on a short scan or register path, for less area.
 unset_dont_use [get_lib_cells $hold_buffer_cells]
+unset_dont_use [get_lib_cells [lmap cell $scan_flop_sizes {string cat */ $cell}]]
 
 set scene_names {}
 foreach {mode sdc_file} $mode_files {

@@ -52,6 +52,7 @@ proc load_checkpoint {odb} {
   read_constraints constraints/func.sdc
   set_layer_parasitics
   set_dont_use $::dont_use_cells
+  unset_dont_use [get_lib_cells [lmap cell $::scan_flop_sizes {string cat */ $cell}]]
 }
 
 proc write_checkpoint {odb} {

@@ -1,52 +1,53 @@
 # -----------------------------------------------------------------------------
-# pins.tcl    pin regions by edge and layer
+# pins.tcl    signal pins at release 1.2's places
 # -----------------------------------------------------------------------------
 
-# Intake between lanes 0 and 2, weights between lanes 1 and 3, and the ring,
-# clocks, resets and scan between lanes 2 and 3. The regions follow the
-# placed macros.
-set pin_block  [ord::get_db_block]
-set pin_dbu    [$pin_block getDefUnits]
-set die        [$pin_block getDieArea]
-set middle_x   [expr {([$die xMin] + [$die xMax]) / 2}]
-set middle_y   [expr {([$die yMin] + [$die yMax]) / 2}]
-set side_low   [$die yMin]
-set side_high  [$die yMax]
-set south_low  [$die xMin]
-set south_high [$die xMax]
-foreach inst [$pin_block getInsts] {
-  if {[[$inst getMaster] getName] ne $macro_master} {
+# The block drops into the slot of release 1.2, so every signal pin takes the
+# layer and rectangle that release 1.2's LEF gives it. The intake sits between
+# lanes 0 and 2 on the west edge, the weights between lanes 1 and 3 on the
+# east edge, and the ring, clocks, resets and scan between lanes 2 and 3 on
+# the south edge (specification, section 8).
+set pin_file [open $pin_lef]
+set pin_text [read $pin_file]
+close $pin_file
+
+set pin_places {}
+set pin_name ""
+foreach line [split $pin_text "\n"] {
+  if {[regexp {^  PIN (\S+)} $line -> pin_name]} {
+    set pin_use ""
+    set pin_layer ""
+  } elseif {$pin_name eq ""} {
     continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMax] < $middle_y} {
-    set side_low [expr {max($side_low, [$box yMax])}]
-    if {[$box xMax] < $middle_x} {
-      set south_low [expr {max($south_low, [$box xMax])}]
-    } else {
-      set south_high [expr {min($south_high, [$box xMin])}]
+  } elseif {[regexp {^\s+USE (\S+) ;} $line -> pin_use]} {
+  } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+    if {$pin_layer eq ""} {
+      set pin_layer $layer
     }
-  } else {
-    set side_high [expr {min($side_high, [$box yMin])}]
+  } elseif {[regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+    if {$pin_use eq "SIGNAL" && ![dict exists $pin_places $pin_name]} {
+      dict set pin_places $pin_name [list $pin_layer $x0 $y0 $x1 $y1]
+    }
+  } elseif {[regexp {^  END } $line]} {
+    set pin_name ""
   }
 }
-set side_low   [expr {$side_low   / double($pin_dbu) + $macro_halo}]
-set side_high  [expr {$side_high  / double($pin_dbu) - $macro_halo}]
-set south_low  [expr {$south_low  / double($pin_dbu) + $macro_halo}]
-set south_high [expr {$south_high / double($pin_dbu) - $macro_halo}]
 
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
+set pin_block [ord::get_db_block]
+set pin_count 0
+foreach bterm [$pin_block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $pin_places $name]} {
+    utl::error FLW 931 "port $name has no pin in $pin_lef"
   }
-  return $names
+  lassign [dict get $pin_places $name] layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  incr pin_count
 }
-
-clear_io_pin_constraints
-set_io_pin_constraint -pin_names [port_names $west_pins]  -region left:$side_low-$side_high
-set_io_pin_constraint -pin_names [port_names $east_pins]  -region right:$side_low-$side_high
-set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$south_low-$south_high
-place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer
+if {$pin_count != [dict size $pin_places]} {
+  utl::error FLW 932 "$pin_count ports placed, but $pin_lef has [dict size $pin_places] signal pins"
+}
+puts "PINS: $pin_count signal pins placed from $pin_lef"

@@ -6,6 +6,52 @@ source flow/load.tcl
 load_checkpoint 2_3_pdn.odb
 
 # =============================================================================
+# Port regions
+# =============================================================================
+# The syndrome intake's and the weight output's clock gates take their
+# enables from syn_valid and wt_ready, after 45% and 40% of the period
+# outside. Placed freely, the intake's 216 round flops spread over 130 um
+# towards the banks and its gate enable took 328 ps from the pin at 909 ps
+# (run 21). Each unit's registers are kept in the band between the macro
+# pairs at its edge, and the logic between them follows.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+set band_low  [$die yMin]
+set band_high [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < ([$die yMin] + [$die yMax]) / 2} {
+    set band_low [expr {max($band_low, [$box yMax])}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin])}]
+  }
+}
+set band_low  [expr {$band_low + round($port_region_clearance * $dbu)}]
+set band_high [expr {$band_high - round($port_region_clearance * $dbu)}]
+set region_width [expr {round($port_region_width * $dbu)}]
+
+foreach {name pattern edge} $port_regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  if {$edge eq "west"} {
+    odb::dbBox_create $region [$die xMin] $band_low [expr {[$die xMin] + $region_width}] $band_high
+  } else {
+    odb::dbBox_create $region [expr {[$die xMax] - $region_width}] $band_low [$die xMax] $band_high
+  }
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts [format "PLACE: region %s on the %s edge, %.1f to %.1f um high, %d cells" $name $edge \
+    [expr {$band_low / double($dbu)}] [expr {$band_high / double($dbu)}] $members]
+}
+
+# =============================================================================
 # First pass
 # =============================================================================
 # Places the cells without the pins, to stitch the chains by location and to
@@ -29,6 +75,33 @@ source flow/pins.tcl
 # Timing-driven placement
 # =============================================================================
 global_placement -timing_driven -density $place_density
+
+# =============================================================================
+# Port buffers at their pins
+# =============================================================================
+# The placer drew port buffers towards their loads, up to 92 um from the pin,
+# so that the weak external driver drove the long wire (83 ps on syn_valid).
+# Each one goes next to its pin, and the legalizer finds it a site. The clock
+# and scan control buffers stay where the tree and their repair put them.
+set block      [ord::get_db_block]
+set core       [$block getCoreArea]
+set moved      0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {clk ring_clk scan_en test_mode}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "PLACE: $moved port buffers moved to their pins"
 global_connect
 estimate_parasitics -placement
 report_worst_slack -max

@@ -92,12 +92,13 @@ set macro_grid_x       0.108
 set macro_grid_y       0.048
 set lane_corners       {0 north-west 1 north-east 2 south-west 3 south-east}
 
-# Pins by edge and layer
+# Pins by edge and layer, at release 1.2's places as its LEF gives them
 set west_pins          {syn_valid syn_ready syn_data*}
 set east_pins          {wt_valid wt_ready wt_data*}
 set south_pins         {clk rst_n ring_* scan_* test_mode}
 set side_pin_layer     M4
 set south_pin_layer    M5
+set pin_lef            views_eco1/konini_bpd.lef
 
 # Routing layers, and the two M7 channels that the top keeps for its buses
 set min_routing_layer  M2
@@ -163,6 +164,16 @@ set scan_swap {
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 
+# Once the flops are scan flops, repair may size them. SDF* stays out of
+# synthesis, and without this a scan flop kept its synthesized x1 drive at
+# a fanout of 9 (149 ps at SS on the worst path of release 1.2).
+set scan_flop_sizes {
+  SDFHx1_ASAP7_75t_L
+  SDFHx2_ASAP7_75t_L
+  SDFHx3_ASAP7_75t_L
+  SDFHx4_ASAP7_75t_L
+}
+
 # Synchronizer and reset flops stay out of the chains
 set non_scan_flops     {*u_stage1 *u_stage2 *u_assert1 *u_assert2 *u_release1 *u_release2}
 
@@ -170,6 +181,15 @@ set non_scan_flops     {*u_stage1 *u_stage2 *u_assert1 *u_assert2 *u_release1 *u
 # Placement
 # =============================================================================
 set place_density      0.62
+
+# Regions of the units whose clock gate enables come from a port, in the
+# band between the macro pairs of their edge
+set port_regions {
+  intake u_intake.* west
+  output u_output.* east
+}
+set port_region_width     40.0
+set port_region_clearance 6.0
 set setup_margin_ps    0
 
 # =============================================================================
