@@ -327,3 +327,69 @@ the release 1.2 record is ``runs/r17_release12.rst``.
        an ``except`` name that matches none (run 18), as the configuration's
        comment says.
      - The ``frozen`` figures of the release run against the ECO's estimate.
+
+5 Release 2.0 plan
+==================
+
+The plan of release 2.0, which builds the same block again for a second
+speed grade at 1.1 GHz and signs one database off at both clocks, was read
+against the released records and worst paths, the constraints, the locked
+testbench and the sign-off rules. The path budgets at 909 ps were recomputed
+from release 1.2's routed reports. The faults below were fixed in the plan
+before the flow was changed. The last column names the run or record that
+covers each fix; the release 2.0 record is ``runs/r21_release20.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SG-1
+     - high
+     - Sign-off clocks every bench run at the ``clk`` period of
+       ``design.json`` (1.0 ns), and its ``power`` check fails when the
+       workload's main clock is more than 1% slower than the mode's period
+       (1.0 ns against 1.01 x 0.909 = 0.918 ns). The grade's power fails, and
+       its IR drop cannot run without that power. A period of 0.909 ns in
+       ``design.json`` breaks the 1.0 GHz configuration instead, whose period
+       would exceed its target and whose workload would run 9% fast, and every
+       bench run at 0.909 ns shifts the bench's conversion between time and
+       cycles by 1 ps a cycle.
+     - ``design.json`` keeps 1.0 ns. ``konini_bpd_1g1`` runs the workload for
+       power with ``+period_ns=0.909`` (``[power] workload``), and every other
+       bench run of both configurations stays at 1.0 ns.
+     - ``power`` and ``ir`` of ``konini_bpd_1g1`` in the release 2.0 run, with
+       the workload's period shown in the power log (release 2.0 run, see
+       ``runs/r21_release20.rst``).
+   * - SG-2
+     - medium
+     - An aim of 74.2 mW in total at 1.1 GHz leaves 14.1 mW for logic and
+       clock, against 10.6 mW at equal energy per cycle. That is 34% more
+       rather than 5%, because 60 mW of the total is SRAM power that the
+       implementation cannot change.
+     - The aims hold power outside the SRAMs to 9.61 x 1.1 x 1.05 = 11.1 mW
+       and clock power to 3.79 x 1.1 x 1.05 = 4.38 mW at TT at 1.1 GHz. The
+       total and the workload energy are reported at both clocks.
+     - The power figures of both configurations, ``konini_bpd`` at 1.0 GHz
+       and ``konini_bpd_1g1`` at 1.1 GHz, in the release 2.0 record.
+   * - SG-3
+     - medium
+     - The integration notes give the 100 ns minimum of ``rst_n`` as 100
+       ``clk`` cycles. A controller that counts 100 cycles at 1.1 GHz holds
+       the reset for 90.9 ns, 9.1 ``ring_clk`` cycles, under the minimum that
+       clears the ring half of the bridge.
+     - The minimum stays 100 ns. The integration notes give it as 110 ``clk``
+       cycles at 1.1 GHz.
+     - Integration notes, section 13. The bench holds every reset for a
+       time, not a count of ``clk`` cycles: 100 ns from the asserting edge.
+       Sign-off runs it at 1.0 ns in both configurations. CI runs the
+       ``resets`` test of the bench that ``konini_bpd_1g1``'s bench check
+       builds once more at 0.909 ns (``scripts/run_bench_grade.sh``, step
+       ``bench_grade_resets``), and it passes. The bench's 1 ps time step
+       rounds the half period to 455 ps, so sign-off's clock probe reads
+       0.910 ns there and 100 ns is 109.9 cycles. A run at 0.908 ns (110.1
+       cycles) also passed.

@@ -507,3 +507,60 @@ alias clear, and their clock-to-output arcs grow by 10 to 16 ps (slack at
 Liberty and LEF headers name ``build/flow/7_eco.odb``, since the base's view
 script writes the flow folder's name; the ECO's database is
 ``build/eco/7_eco.odb`` in the patched copy ``build/eco1``.
+
+13 Release 2.0
+==============
+
+Release 2.0 is the same block at a second speed grade of 1.1 GHz, built as
+one database and signed off at 1.0 GHz and at 1.1 GHz. It keeps release
+1.2's outline, signal pins, M7 channels and register map, so either grade
+takes the same slot.
+
+13.1 Clocks and port budgets
+----------------------------
+
+The clocks of both grades are listed below.
+
+==============  =============  =============  ==========
+Clock           func, 1.0 GHz  func, 1.1 GHz  shift
+==============  =============  =============  ==========
+``clk``         1.0 ns         909 ps         10 ns
+``ring_clk``    10 ns          10 ns          10 ns
+==============  =============  =============  ==========
+
+The neighbours of the block run on ``clk``, so its port budgets keep their
+share of the period. They are listed below at both clocks, with a minimum
+of 0 on every port. The budgets at 1.0 GHz are those of
+``signoff/konini_bpd.limits.toml``, and those at 1.1 GHz those of
+``signoff/konini_bpd_1g1.limits.toml`` and ``signoff/konini_bpd_1g1.toml``.
+
+==========================================  ======  ========  ==========  ==========
+Ports                                       Mode    Share     1.0 GHz     1.1 GHz
+==========================================  ======  ========  ==========  ==========
+``syn_*``, input and output                 both    45%       450 ps      409.05 ps
+``wt_*``, input and output                  both    40%       400 ps      363.6 ps
+``scan_in[15:0]``, ``scan_out[15:0]``       func    50%       500 ps      454.5 ps
+``ring_in_*``, ``ring_out_*``               both    \-        5 ns        5 ns
+``rst_n``, ``ring_rst_n`` to synchronizers  func    100%      1.0 ns      909 ps
+==========================================  ======  ========  ==========  ==========
+
+The shift-mode budgets of section 9 and of the reset pins (3.0 ns) do not
+change.
+
+13.2 Resets
+-----------
+
+The minimum length of each reset stays 100 ns, which is 110 ``clk`` cycles
+at 1.1 GHz and 10 ``ring_clk`` cycles. A controller that counts the 100
+``clk`` cycles of section 7 holds ``rst_n`` for 90.9 ns at 1.1 GHz, 9.1
+``ring_clk`` cycles, which is under the minimum that the ring half of the
+bridge needs.
+
+.. note::
+
+   Placeholder. Figures of the release build follow in section 13.3.
+
+13.3 Measured at the ports
+--------------------------
+
+The figures of this section come from the release 2.0 run record.

@@ -611,3 +611,122 @@ must stay as it was, together with the ECO's own targets. ``make signoff``
 builds release 1.1 and the ECO and runs both configurations. The limits of
 section 9 and the design margins of section 11 apply to the ECO layout, and
 the workload's step and weights must not change.
+
+13 Release 2.0: the 1.1 GHz grade
+=================================
+
+13.1 Function
+-------------
+
+Release 2.0 adds a speed grade at 1.1 GHz (909 ps at SS, 0.63 V, 100 C) to
+the block's 1.0 GHz. One database is built at 909 ps and signed off at both
+clocks. At 1.1 GHz the block serves a readout at 2.2 GS/s, with the core
+still at half the sample clock, and the workload's step of 4,066 cycles takes
+3.70 us of the 5 us commit period.
+
+The function is release 1.2's. The read-and-clear aliases of section 12 are
+part of ``rtl/``, ``model/`` and ``tb/`` and are synthesized with the rest of
+the block, so the patched copy and the ECO stages of section 12.2 are no
+longer built. The register map, ``IDENT`` revision 1, the pipeline depth of
+section 5, every latency at the ports and the cycle count of every step stay
+as in release 1.2, and release 1.2's testbench checks them unchanged. The
+outline of 184.120 x 131.520 um, the pins, the places of the SRAM pairs and
+the two M7 channels of section 8 also stay, so that either grade fits the
+same slot of the controller.
+
+13.2 Clocks
+-----------
+
+The clocks of both grades are listed below. Only the functional period of
+``clk`` changes.
+
+============  ====================  ====================  ==========
+Clock         func, 1.0 GHz grade   func, 1.1 GHz grade   shift
+============  ====================  ====================  ==========
+``clk``       1.0 ns                909 ps                10 ns
+``ring_clk``  10 ns                 10 ns                 10 ns
+============  ====================  ====================  ==========
+
+Uncertainty stays 30 ps for setup and 10 ps for hold, with 5% OCV and the
+SRAM's 10% derate, in both grades and both modes.
+
+13.3 Port budgets
+-----------------
+
+The neighbours of the block run on ``clk``, so the budgets on ``clk`` are
+shares of its functional period. They are listed below with their values at
+909 ps. Every minimum delay is 0.
+
+==========================================  ==========  ====================  ==========
+Ports or paths                              Mode        Budget                At 909 ps
+==========================================  ==========  ====================  ==========
+``syn_*``, input and output                 both        45% of the period     409.05 ps
+``wt_*``, input and output                  both        40% of the period     363.6 ps
+``scan_in[15:0]``, ``scan_out[15:0]``       func        50% of the period     454.5 ps
+``ring_in_*``, ``ring_out_*``               both        5 ns                  5 ns
+``rst_n``, ``ring_rst_n`` to synchronizers  func        one period            909 ps
+Crossings between ``clk`` and ``ring_clk``  both        one period            909 ps
+==========================================  ==========  ====================  ==========
+
+In shift mode the scan ports take half of the 10 ns shift clock and the reset
+pins 3 ns, as in release 1.2.
+
+13.4 Constraints and sign-off
+-----------------------------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` take the functional
+``clk`` period in ps from the variable ``CLK_PERIOD_PS`` and derive every
+budget and bound of section 13.3 from it. They stop with an error when it is
+not set. Each sign-off configuration sets it for both modes, and the flow
+builds and repairs at ``clk_period_ps`` of ``flow/settings.tcl`` (909)
+unless the environment sets another value. The two configurations are listed
+below.
+
+=================================  =================  ======================================
+Configuration                      ``CLK_PERIOD_PS``  Limits
+=================================  =================  ======================================
+``signoff/konini_bpd.toml``        1000               ``signoff/konini_bpd.limits.toml``
+``signoff/konini_bpd_1g1.toml``    909                ``signoff/konini_bpd_1g1.limits.toml``
+=================================  =================  ======================================
+
+``design.json`` keeps ``clk`` at 1.0 ns, so every bench run of both
+configurations is clocked at 1.0 ns. Only the grade's workload for power runs
+at 0.909 ns (``+period_ns=0.909`` under ``[power] workload`` of
+``konini_bpd_1g1``), because sign-off's power check needs the workload's main
+clock within 1% of the mode's period.
+
+13.5 Resets
+-----------
+
+The minimum length of each reset, alone or together, stays 100 ns
+(interface specification, section 7). At 1.1 GHz that is 110 ``clk`` cycles.
+
+13.6 Power and IR drop
+----------------------
+
+The static IR drop is computed with 4.4 mW per SRAM macro, the 4 mW at full
+access of section 9.3 scaled to 1.1 GHz. The limit stays 2% per rail.
+
+13.7 Margins and aims
+---------------------
+
+At 909 ps the back end works to the design margins of section 11 and to the
+aims below. The power aims cover only the part of the power that the
+implementation changes. Release 1.2 (run 19) used 9.61 mW outside the SRAMs
+(64.21 mW less 54.6 mW in the SRAMs) and 3.79 mW in the clock on the
+workload at TT, and placed 51,187 cells. The aims scale these to 1.1 GHz
+and allow 5% more power and 10% more cells. Power is taken at TT on the
+grade's workload at 1.1 GHz, and the total and the workload energy are
+reported at both clocks.
+
+======================================  ====================================
+Figure                                  Aim at 1.1 GHz
+======================================  ====================================
+Worst setup slack, SS, both modes       +20 ps or more
+Worst hold slack, FF, both modes        +10 ps or more
+Power outside the SRAMs, TT             11.1 mW or less (9.61 x 1.1 x 1.05)
+Clock power, TT                         4.38 mW or less (3.79 x 1.1 x 1.05)
+Placed cells                            56,300 or fewer
+SLVT share of cells                     under 25%
+Static IR drop, each rail               1.8% or less
+======================================  ====================================

@@ -33,6 +33,13 @@ step model_tests python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 step signoff_function signoff run signoff/konini_bpd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 step signoff_function_1g1 signoff run signoff/konini_bpd_1g1.toml --only lock,design,bench -j 8 --out build/signoff-ci-1g1
 
+# The bench at the grade's clock: resets at 100 ns and the workload, and a
+# test name that the bench refuses
+grade_bench=build/signoff-ci-1g1/bench/obj/bench
+step bench_grade_resets scripts/run_bench_grade.sh $grade_bench +test=resets
+step bench_grade_workload scripts/run_bench_grade.sh $grade_bench +test=workload
+step bench_grade_negative bash -c "! scripts/run_bench_grade.sh $grade_bench +test=no_such_test"
+
 # Own simulations
 step xcheck_rtl scripts/run_xcheck.sh
 step xcheck_negative scripts/run_xcheck.sh --expect-fail --swap tests/cases/xcheck_bad
