@@ -8,12 +8,13 @@ load_checkpoint 2_3_pdn.odb
 # =============================================================================
 # Port regions
 # =============================================================================
-# The syndrome intake's and the weight output's clock gates take their
-# enables from syn_valid and wt_ready, after 45% and 40% of the period
-# outside. Placed freely, the intake's 216 round flops spread over 130 um
-# towards the banks and its gate enable took 328 ps from the pin at 909 ps
-# (run 21). Each unit's registers are kept in the band between the macro
-# pairs at its edge, and the logic between them follows.
+# The syndrome intake's clock gates take their enables from syn_valid, 45% of
+# the period after the clock outside. Placed freely, the intake's 216 round
+# flops spread over 130 um towards the banks, and the enable reached the 14
+# copies of their gate through three repeaters, 11 to 13 ps short at 909 ps
+# (run 21). The intake's registers are grouped in the band between the macro
+# pairs at the west edge, and the logic between them follows. The group
+# needs its region for the placers to keep its members inside.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set die   [$block getDieArea]
@@ -40,10 +41,11 @@ foreach {name pattern edge} $port_regions {
   } else {
     odb::dbBox_create $region [expr {[$die xMax] - $region_width}] $band_low [$die xMax] $band_high
   }
+  set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
-      $region addInst $inst
+      $group addInst $inst
       incr members
     }
   }

@@ -186,7 +186,6 @@ set place_density      0.62
 # band between the macro pairs of their edge
 set port_regions {
   intake u_intake.* west
-  output u_output.* east
 }
 set port_region_width     40.0
 set port_region_clearance 6.0

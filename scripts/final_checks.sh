@@ -76,6 +76,11 @@ must_fail m7_reservation m7_channels_bad "FAIL m7_channel_wires" \
 grep -q "FAIL lef_channels" "$out/m7_channels_bad.log" \
   || { failed=$((failed + 1)); echo "FAIL  m7_reservation  m7_channels_bad: no lef_channels failure" | tee -a "$summary"; }
 
+# Pins and supply pins of the new LEF equal release 1.2's
+step pins_release12 pins_release12 python3 scripts/compare_pins.py "$lef" views_eco1/konini_bpd.lef
+step pins_release12 pins_damage python3 scripts/compare_pins.py "$lef" views_eco1/konini_bpd.lef --damage "$out/pins_moved.lef"
+must_fail pins_release12 pins_bad "PINS FAIL" python3 scripts/compare_pins.py "$out/pins_moved.lef" views_eco1/konini_bpd.lef
+
 # Proofs for mutant survivors that change no port; each file's failing task
 # is expected to fail, which sby counts as passed
 step mutant_proofs reset_length sby -f tests/cases/proofs/reset_length.sby --prefix "$out/proofs/reset_length"
