@@ -9,7 +9,7 @@ FINISHING   := flow/finish.tcl flow/def2gds.py flow/layout_image.py $(BACKEND)
 PYTHON      ?= python3
 
 .PHONY: cts grt route eco finish views check-scan-shift check-vt-mix check-xcheck-netlist \
-        check-final-layout check-final signoff
+        check-final-layout check-final signoff record
 
 # =============================================================================
 # Stages
@@ -68,3 +68,34 @@ signoff: views
 	$(MAKE) check-final; own=$$?; \
 	echo "signoff exit $$status, 1.1 GHz grade exit $$grade, own checks exit $$own"; \
 	[ $$status -eq 0 ] && [ $$grade -eq 0 ] && [ $$own -eq 0 ]
+
+# =============================================================================
+# Reports of the final block for the run record
+# =============================================================================
+# Timed on sign-off's extraction of the final layout, at the grade's 909 ps
+# and at 1,000 ps, after 'make signoff'. Each report is a session of its own.
+RECORD      := build/record
+SIGNOFF_PAR := build/signoff/konini_bpd/parasitics
+FINAL_ODB   := $(FLOW)/6_final.odb
+
+record:
+	@mkdir -p $(RECORD)
+	@test -f $(SIGNOFF_PAR)/SS.spef -a -f $(SIGNOFF_PAR)/FF.spef || { echo "record: run make signoff first"; exit 1; }
+	for period in 909 1000; do \
+	  CLK_PERIOD_PS=$$period CHECKED=$(FINAL_ODB) TREE=1 SPEF=$(SIGNOFF_PAR)/SS.spef OUT=$(RECORD)/classes_$$period.txt \
+	    $(OPENROAD) scripts/endpoint_classes.tcl > $(RECORD)/classes_$$period.log 2>&1 || exit 1; \
+	  CLK_PERIOD_PS=$$period CHECKED=$(FINAL_ODB) SPEF=$(SIGNOFF_PAR)/SS.spef OUT=$(RECORD)/reset_paths_$$period.txt \
+	    $(OPENROAD) scripts/reset_paths.tcl > $(RECORD)/reset_paths_$$period.log 2>&1 || exit 1; \
+	  for mode in func shift; do \
+	    for corner in SS FF; do \
+	      CLK_PERIOD_PS=$$period CHECKED=$(FINAL_ODB) SPEF=$(SIGNOFF_PAR)/$$corner.spef CORNER=$$corner MODE=$$mode \
+	        OUT=$(RECORD)/worst_paths_$${period}_$${mode}_$$corner.txt \
+	        $(OPENROAD) scripts/worst_paths.tcl > $(RECORD)/worst_paths_$${period}_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    done; \
+	  done; \
+	done
+	for corner in SS FF; do \
+	  CHECKED=$(FINAL_ODB) SPEF=$(SIGNOFF_PAR)/$$corner.spef VIEW=$$corner THREADS=4 BACKEND_DIR=$(RECORD) \
+	    $(OPENROAD) scripts/port_clocks.tcl > $(RECORD)/port_clocks_$$corner.txt 2>&1 || exit 1; \
+	done
+	grep -h "^worst slack\|WORST" $(RECORD)/classes_*.txt $(RECORD)/worst_paths_*.log

@@ -72,9 +72,9 @@ estimate.
    * - ports
      - 6 / 9, -10.6
      - 0 / 0
-     - 34 / 38, -333.7
-     - 4 / 10, -13.1
-     - 2 / 10, -11.0
+     - 32 / 38, -326.9
+     - 3 / 8, -6.4
+     - 1 / 9, -4.6
    * - other
      - 18 / 24, -34.5
      - 0 / 0
@@ -84,9 +84,13 @@ estimate.
    * - worst slack
      - -49.6
      - +69.0
-     - -333.7
-     - -13.1
-     - -11.0
+     - -326.9
+     - -6.4
+     - -4.6
+
+The script loads SS alone, as sign-off does. The flow's own stage lines load
+SS and FF together, which moves the port budgets' reference, and read -13.1
+and -11.0 ps for the last two columns (``r21/slack_lines.txt``).
 
 The worst path of each class is in ``r21/classes_*.txt``. In release 1.2's
 database the class "other" is led by the path into the swap enable register
@@ -98,8 +102,9 @@ gate enable (-10.6 ps).
 The new build repairs the conflict class and the rest in the tree stage, at
 its margin of 30 ps, because repair now works at 909 ps. What it cannot
 repair is one port path, ``syn_valid`` to the enable of the intake's round
-register gate (``u_intake.u_rounds_gate``), which stays 11 to 13 ps short
-(``r21/classes_cts.txt``, ``r21/classes_grt.txt``):
+register gate (``u_intake.u_rounds_gate``), which stays 5 to 13 ps short
+(``r21/classes_cts.txt``, ``r21/classes_grt.txt``; the excerpt below is
+from the flow's session with both corners):
 
 .. code-block:: text
 
@@ -136,3 +141,79 @@ Plan of fixes, in the order of the method:
    release 1.2's LEF (``views_eco1/konini_bpd.lef``).
 4. RTL restructuring, useful skew and the conflict detector's placement
    only for a class that steps 1 to 3 leave short.
+
+Development runs 22 to 25
+=========================
+
+Run 22 was ``make signoff`` in a clean clone of commit ``ff36578`` (scan
+flop sizing, port buffers at their pins, pins from release 1.2's LEF, and a
+region for the intake and one for the weight output), 12 threads. It built
+the block to GDS and its views. Both configurations failed only
+``rebuilt``, since ``views/`` still held release 1.1's views:
+
+.. code-block:: text
+
+   SIGNOFF FAIL konini_bpd (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF FAIL konini_bpd_1g1 (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+Sign-off's figures of run 22 are listed below. Setup at 909 ps is +28.3 ps
+and at 1,000 ps +110.5 ps; the worst path at 1,000 ps is a port path, whose
+budget shrinks by only 55% of the period's 91 ps.
+
+==================================  ================  ================
+Figure (sign-off, run 22)           ``konini_bpd``    ``konini_bpd_1g1``
+==================================  ================  ================
+Setup slack, func SS                +110.5 ps         +28.3 ps
+Setup slack, shift SS               +811.1 ps         +720.1 ps
+Hold slack, func and shift FF       +11.3 ps          +11.3 ps
+Power on the workload, TT           64.29 mW          70.56 mW
+Power in the SRAMs                  54.56 mW          59.89 mW
+Clock power                         3.85 mW           4.23 mW
+Workload energy                     1,825.4 nJ        1,824.9 nJ
+Static IR drop, worst rail          1.39%             1.53%
+``clk`` skew, port skew             48.2 ps, 26.7 ps  48.2 ps, 26.7 ps
+Placed cells                        51,565            51,565
+==================================  ================  ================
+
+The grade's power check ran the workload with ``+period_ns=0.909`` ahead of
+sign-off's own ``+period_ns=1``; the bench reads the first, and its clock
+probe and verdict in ``build/signoff/konini_bpd_1g1/activity/run.log`` were
+``SIGNOFF clock clk 0.910000`` and ``BENCH PASS`` (the 1 ps time step rounds
+the half period to 455 ps). The activity window was 120,150 to 146,011 ns,
+against 148,543 ns at 1.0 ns.
+
+Two things were found in run 22. The regions had done nothing: the intake's
+round flops still spread from x = 11 to 144 um, since OpenROAD's placers
+keep only the members of a group to a region, and the flow had added the
+cells to the region alone. The gain from -6.4 to +15.9 ps at the tree stage
+came from the sized scan flops and the port buffers at their pins. The
+``clk`` arrivals spread over 49.5 ps at the tree stage (48.2 ps at
+sign-off), with the latest registers behind a weight output gate at 59.6 ps
+of clock slew.
+
+Runs 23 to 25 ran from placement to global routing with 4 threads, in
+development copies, and only judged ideas. Run 23 left out the output
+region and ended with run 22's figures, as the regions had no effect. Run
+24 put the intake's cells in a group of the west region, and run 25 added a
+clock gate slew limit of 45 ps in place of 60 ps. The figures are from the
+flow's stage lines (SS and FF loaded together).
+
+==================================  ========  ========  ========
+Figure                              Run 22    Run 24    Run 25
+==================================  ========  ========  ========
+Setup at placement, SS              +81.2     +58.3     +58.3
+Setup after the tree, before repair -337.7    -98.2     -105.1
+Setup, tree repaired                +15.9     +28.6     +28.3
+Setup, global route repaired        +24.3     +27.1     +25.0
+``clk`` arrival spread at SS        49.5      43.8      40.3
+Hold buffers of the tree stage      3,603     3,232     3,564
+Cells at global route               51,540    51,298    51,677
+==================================  ========  ========  ========
+
+With the group, the round and pending flops lie within x = 23 to 38 um,
+and the worst port path at global route in run 24 is ``syn_valid`` to a copy
+of the pending gate at +27.1 ps, with the conflict class at +30.1 ps and the
+rest at +33.2 ps or more: every class is at the repair margin of 30 ps. No
+class is left for RTL restructuring, useful skew or a placement of the
+conflict detector, so none was made. The release build takes both changes
+(commit ``db432b4``).

@@ -32,10 +32,10 @@ set work_dir [file dirname [file normalize $out]]
 # =============================================================================
 # Scenes and parasitics
 # =============================================================================
-# Both corners are loaded, because the port budgets refer to the mean clock
-# arrival of every corner, and setup is read at SS.
+# SS alone is loaded, as sign-off times one corner a session, so that the
+# port budgets refer to the mean clock arrival at SS.
 read_db $checked
-set corner_names {SS FF}
+set corner_names {SS}
 set mode_files   {func constraints/func.sdc}
 source flow/backend_common.tcl
 source_constraints $::env(TREE)
