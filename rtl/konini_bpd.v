@@ -35,21 +35,27 @@ module konini_bpd #(
   // Resets
   // ===========================================================================
 
-  wire core_rst_n;
-  wire ring_rst_sync_n;
+  wire       core_rst_n;
+  wire [1:0] port_rst_n;
+  wire       ring_rst_sync_n;
 
-  bpd_reset_sync u_core_reset (
-    .clk        (clk),
-    .reset_in_n (rst_n),
-    .test_mode  (test_mode),
-    .reset_n    (core_rst_n)
+  // Gates of syn_ready and wt_valid
+  bpd_reset_sync #(
+    .GATES (2)
+  ) u_core_reset (
+    .clk          (clk),
+    .reset_in_n   (rst_n),
+    .test_mode    (test_mode),
+    .reset_n      (core_rst_n),
+    .gate_reset_n (port_rst_n)
   );
 
   bpd_reset_sync u_ring_reset (
-    .clk        (ring_clk),
-    .reset_in_n (ring_rst_n),
-    .test_mode  (test_mode),
-    .reset_n    (ring_rst_sync_n)
+    .clk          (ring_clk),
+    .reset_in_n   (ring_rst_n),
+    .test_mode    (test_mode),
+    .reset_n      (ring_rst_sync_n),
+    .gate_reset_n ()
   );
 
   // Chains are stitched after synthesis
@@ -267,7 +273,7 @@ module konini_bpd #(
     .ev_overrun_q   (ev_overrun)
   );
 
-  assign syn_ready = syn_ready_q & core_rst_n;
+  assign syn_ready = syn_ready_q & port_rst_n[0];
 
   // ===========================================================================
   // Lanes and their stores
@@ -470,6 +476,6 @@ module konini_bpd #(
     .ev_step_done_q    (ev_step_done)
   );
 
-  assign wt_valid = wt_valid_q & core_rst_n;
+  assign wt_valid = wt_valid_q & port_rst_n[1];
 
 endmodule

@@ -50,6 +50,10 @@ step lanes5_negative scripts/run_lanes5.sh --expect-fail
 # expected to fail, which sby counts as passed
 step output_shift_proof sby -f tests/cases/proofs/output_shift.sby --prefix build/ci/proofs/output_shift
 
+# Proof that the port gates' reset copies equal the synchronized reset; its
+# task power_on is expected to fail
+step reset_copies_proof sby -f tests/cases/proofs/reset_copies.sby --prefix build/ci/proofs/reset_copies
+
 # Flow through placement with its checks
 step flow make ci-flow
 step signoff_early signoff run signoff/konini_bpd.toml --early build/flow/3_place.odb --out build/signoff-ci-early

@@ -87,6 +87,10 @@ step mutant_proofs reset_length sby -f tests/cases/proofs/reset_length.sby --pre
 step mutant_proofs g1_first_reload sby -f tests/cases/proofs/g1_first_reload.sby --prefix "$out/proofs/g1_first_reload"
 step mutant_proofs output_shift sby -f tests/cases/proofs/output_shift.sby --prefix "$out/proofs/output_shift"
 
+# The port gates' copies of the reset synchronizer's last stage equal its
+# output from the first edge on; the power-on task must fail
+step reset_copies reset_copies sby -f tests/cases/proofs/reset_copies.sby --prefix "$out/proofs/reset_copies"
+
 # Static IR drop maps of sign-off's solve, a report for the run record
 step ir_map ir_map python3 scripts/ir_map.py build/signoff/konini_bpd/ir --def "$flow/6_final.def" \
   --lef "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef" --out "$out/ir_map"
