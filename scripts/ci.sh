@@ -54,6 +54,10 @@ step output_shift_proof sby -f tests/cases/proofs/output_shift.sby --prefix buil
 # task power_on is expected to fail
 step reset_copies_proof sby -f tests/cases/proofs/reset_copies.sby --prefix build/ci/proofs/reset_copies
 
+# The reset synchronizer's reset_n against release 1.2's unit, and a damaged copy
+step equiv_reset_sync scripts/equiv_reset_sync.sh
+step equiv_reset_sync_negative bash -c "! scripts/equiv_reset_sync.sh --damaged"
+
 # Flow through placement with its checks
 step flow make ci-flow
 step signoff_early signoff run signoff/konini_bpd.toml --early build/flow/3_place.odb --out build/signoff-ci-early
