@@ -627,7 +627,10 @@ still at half the sample clock, and the workload's step of 4,066 cycles takes
 The function is release 1.2's. The read-and-clear aliases of section 12 are
 part of ``rtl/``, ``model/`` and ``tb/`` and are synthesized with the rest of
 the block, so the patched copy and the ECO stages of section 12.2 are no
-longer built. The register map, ``IDENT`` revision 1, the pipeline depth of
+longer built. The gates of ``syn_ready`` and ``wt_valid`` take their own
+copies of the core reset synchronizer's last stage, so that the reset net's
+buffer tree stays out of the output paths. The copies equal the synchronized
+reset from the first clock edge on, so the ports behave as in release 1.2. The register map, ``IDENT`` revision 1, the pipeline depth of
 section 5, every latency at the ports and the cycle count of every step stay
 as in release 1.2, and release 1.2's testbench checks them unchanged. The
 outline of 184.120 x 131.520 um, the pins, the places of the SRAM pairs and

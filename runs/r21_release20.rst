@@ -217,3 +217,38 @@ rest at +33.2 ps or more: every class is at the repair margin of 30 ps. No
 class is left for RTL restructuring, useful skew or a placement of the
 conflict detector, so none was made. The release build takes both changes
 (commit ``db432b4``).
+
+Core reset at the port gates
+============================
+
+Release 1.2 left open that its alias clear loaded the root net of the core
+reset, which also gates ``syn_ready`` and ``wt_valid``. In run 22 the reset
+still reached both outputs through the reset net's buffer tree, which
+serves several thousand flops. ``scripts/reset_paths.tcl`` times the path
+from the synchronizer's last flop to each output at SS with sign-off's
+extraction, at 1,000 ps:
+
+=============  ===========  ===========  ========
+Slack, ps      Release 1.1  Release 1.2  Run 22
+=============  ===========  ===========  ========
+``syn_ready``  247.3        231.8        236.3
+``wt_valid``   204.6        189.2        183.6
+=============  ===========  ===========  ========
+
+In run 22 the path to ``wt_valid`` ran through a BUFx5 at fanout 12, an
+INVx3 at fanout 11 and a NOR2x1 (657.5 ps arrival), and it sets the output's
+clock-to-output arc in the Liberty view. The new build did not close the
+item by itself, so the port gates now take their own copies of the
+synchronizer's last stage (``rtl/bpd_reset_sync.v``, ``GATES``), one for
+each output. The copies load the same data as ``u_assert2`` and are out of
+the scan chains like it. ``tests/cases/proofs/reset_copies.sby`` proves that
+each copy equals ``reset_n`` from the first clock edge on, in both modes
+and for any reset pin waveform (its ``power_on`` task, which asserts it
+before the first edge, fails as expected), and
+``scripts/equiv_reset_sync.sh`` proves ``reset_n`` of the new unit
+equivalent to release 1.2's with the registers matched by name (its damaged
+copy fails). The bench, coverage and mutants ran in CI on this RTL.
+
+Run 26 was the first release build, at commit ``db432b4``, stopped after
+global routing (+25.0 ps at SS, run 25's figures) when the reset change was
+made. The release build is run 27, at commit ``71b4372``.
