@@ -204,3 +204,57 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - 0
      - -
      - ``r17_release12.rst``
+   * - 21
+     - 1.1 GHz gap: release 1.2's flow at 909 ps, global route (development)
+     - -4.6
+     - -4.6
+     - +38.9 (SS)
+     - 0
+     - -
+     - 7,324
+     - ``r21_release20.rst``
+   * - 22
+     - 909 ps with sized scan flops and port buffers at the pins: make signoff (both grades FAIL on ``rebuilt`` only)
+     - +28.3
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 7,331
+     - ``r21_release20.rst``
+   * - 23
+     - run 22 without the output region, 4 threads, global route (development, stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r21_release20.rst``
+   * - 24
+     - intake registers grouped in the west band, 4 threads, global route (development)
+     - +27.1
+     - 0
+     - +35.6 (SS)
+     - 0
+     - -
+     - 7,322
+     - ``r21_release20.rst``
+   * - 25
+     - run 24 with clock gates sized to 45 ps of slew, global route (development)
+     - +25.0
+     - 0
+     - +38.6 (SS)
+     - 0
+     - -
+     - 7,379
+     - ``r21_release20.rst``
+   * - 26
+     - first release build at ``db432b4``, stopped after global route for the reset change
+     - +25.0
+     - 0
+     - +38.6 (SS)
+     - 0
+     - -
+     - -
+     - ``r21_release20.rst``
