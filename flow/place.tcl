@@ -14,7 +14,9 @@ load_checkpoint 2_3_pdn.odb
 # copies of their gate through three repeaters, 11 to 13 ps short at 909 ps
 # (run 21). The intake's registers are grouped in the band between the macro
 # pairs at the west edge, and the logic between them follows. The group
-# needs its region for the placers to keep its members inside.
+# needs its region for the placers to keep its members inside. The reset
+# copy that gates syn_ready joins them: placed by its clock leaf, it drove
+# 80 um of wire to the pin (release build, run 27).
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set die   [$block getDieArea]
@@ -33,7 +35,7 @@ set band_low  [expr {$band_low + round($port_region_clearance * $dbu)}]
 set band_high [expr {$band_high - round($port_region_clearance * $dbu)}]
 set region_width [expr {round($port_region_width * $dbu)}]
 
-foreach {name pattern edge} $port_regions {
+foreach {name patterns edge} $port_regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   if {$edge eq "west"} {
@@ -44,9 +46,12 @@ foreach {name pattern edge} $port_regions {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
     }
   }
   puts [format "PLACE: region %s on the %s edge, %.1f to %.1f um high, %d cells" $name $edge \

@@ -183,9 +183,10 @@ set non_scan_flops     {*u_stage1 *u_stage2 *u_assert1 *u_assert2 *u_release1 *u
 set place_density      0.62
 
 # Regions of the units whose clock gate enables come from a port, in the
-# band between the macro pairs of their edge
+# band between the macro pairs of their edge. The intake's region also holds
+# the core reset's copy that gates syn_ready (port_rst_n[0]).
 set port_regions {
-  intake u_intake.* west
+  intake {u_intake.* u_core_reset.g_gate*0*.u_assert2} west
 }
 set port_region_width     40.0
 set port_region_clearance 6.0
