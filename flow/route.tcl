@@ -52,7 +52,9 @@ if {$route_step eq "global"} {
   set setup_margin 30
   set hold_margins {scan 14 data 15 port 32}
 
-  repair_design
+  # Slews are repaired 15% inside the limit, since extraction read an INVx1
+  # on 24 fF of wire at 326 ps where this estimate had it under 320 (run 27)
+  repair_design -slew_margin 15
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
