@@ -327,11 +327,11 @@ estimate_parasitics -placement
 # registers see more than the limit of clock slew at SS on the placement
 # estimate is sized up one step, for up to three rounds. In trials on this
 # floorplan 60.8 ps at SS on the estimate became 47.2 ps at TT on the
-# routed block, against sign-off's 60 ps at TT. The limit is 45 ps, since
-# at 60 ps the latest registers sat behind gates at 59.6 ps of slew and the
-# arrivals spread over 49.5 ps at SS, and over 40.3 ps at 45 ps (runs 22
-# and 25).
-set gate_slew_limit 45.0
+# routed block, against sign-off's 60 ps at TT. A limit of 45 ps narrowed
+# the spread at the tree stage from 43.8 to 40.3 ps in run 25, but gave 49.9
+# ps in run 27, with 0.22 mW more clock power at 1.0 GHz than run 22, so the
+# limit stays at 60 ps.
+set gate_slew_limit 60.0
 set gate_slew_scene func_SS
 set gate_ladder {
   ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
