@@ -258,3 +258,12 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - -
      - -
      - ``r21_release20.rst``
+   * - 27
+     - release build at ``71b4372``: make views, then make signoff (``konini_bpd`` FAIL on ``electrical``, one net at 325.7 ps of slew; ``konini_bpd_1g1`` stopped)
+     - +96.0 (1.0 GHz)
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - -
+     - ``r21_release20.rst``

@@ -251,4 +251,50 @@ copy fails). The bench, coverage and mutants ran in CI on this RTL.
 
 Run 26 was the first release build, at commit ``db432b4``, stopped after
 global routing (+25.0 ps at SS, run 25's figures) when the reset change was
-made. The release build is run 27, at commit ``71b4372``.
+made.
+
+Run 27
+======
+
+Run 27 was the next release build: ``make views`` in a clean clone of commit
+``71b4372`` with ``build/`` linked to an empty folder and 12 threads, then
+the views committed (``116c66a``), the clone moved to ``7102535``, which
+changes no input of a stage, and ``make signoff``. Its ``konini_bpd``
+sign-off failed on one net (``r21/run27_signoff.txt``):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 151 s
+           fail slew/func/SS: 8 pins over; worst _51136_/A1 0.3257 ns (at most 0.32), _57481_/B1 0.3257 ns (at most 0.32)
+   SIGNOFF FAIL konini_bpd (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, levels, faults, record
+
+The net is driven by an INVx1 at (87, 20) um with 24.2 fF of wire to eight
+loads 50 to 60 um away. The ECO had already made it SLVT for slew in its
+first round, found it again in its second, and had no other move, since it
+only swaps flavours in place. The global-route repair now keeps slews 15%
+inside the limit (``flow/route.tcl``).
+
+Run 27 showed two more things, and the ``konini_bpd_1g1`` sign-off was
+stopped for the next build. The reset copy that gates ``syn_ready`` sat by
+its clock leaf, and its path to the pin ran through a NOR2x1 on 14.2 fF
+(80 ps) and an OA21x2 on 9.7 fF (80 ps): the Liberty arc of ``syn_ready`` at
+SS and 5.76 fF grew from release 1.1's 515.9 ps to 560.4 ps, while
+``wt_valid``'s fell from 606.5 to 483.6 ps (``scripts/output_arcs.py``).
+The copy now joins the intake's group. And the clock gates sized to 45 ps
+did not narrow the tree: the arrivals spread over 49.9 ps at the tree stage
+and 50.7 ps at sign-off, and clock power rose to 4.07 mW at 1.0 GHz against
+run 22's 3.85 mW, which scaled to 1.1 GHz (4.48 mW) would miss the grade's
+aim of 4.38 mW. The limit went back to 60 ps.
+
+==================================  ========  ========
+Figure (sign-off, ``konini_bpd``)   Run 22    Run 27
+==================================  ========  ========
+Setup slack, func SS                +110.5    +96.0
+Hold slack, FF                      +11.3     +11.2
+Power on the workload, TT (mW)      64.29     64.50
+Clock power, TT (mW)                3.85      4.07
+``clk`` skew (ps)                   48.2      50.7
+Port skew (ps)                      26.7      24.9
+Placed cells                        51,565    51,650
+Wire length (um)                    377,256   397,971
+==================================  ========  ========
