@@ -199,6 +199,30 @@ foreach line [split $slew_report "\n"] {
 puts "ECO: [llength $slew_drivers] drivers of pins within [expr {320 - $slew_limit_ps}] ps of the slew limit"
 
 # =============================================================================
+# Clock slew: drivers of clock pins near the limit become SLVT
+# =============================================================================
+# Sign-off limits the slew at every clock pin to 60 ps at TT. The tree
+# builder hung one register of run 28 on a trunk net, 40 um from its BUFx16f,
+# at 68.5 ps at SS and 61.4 ps at TT; this session times SS, so its limit is
+# 62 ps there, read as the worst over the loaded scenes, which is SS. The
+# SLVT twin of the driver drives the net harder.
+set clock_slew_limit_ps 62.0
+set clock_drivers {}
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $clock_slew_limit_ps} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} continue
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set name [get_full_name [get_cells -of_objects $driver]]
+  if {$name ni $clock_drivers} {
+    lappend clock_drivers $name
+  }
+}
+puts "ECO: [llength $clock_drivers] drivers of clock pins over $clock_slew_limit_ps ps at SS"
+
+# =============================================================================
 # Failing paths, all found before any swap
 # =============================================================================
 # A search drops the paths of the one before it, so each set is read out
@@ -313,18 +337,22 @@ set hold_swaps 0
 foreach name $hold_cells {
   incr hold_swaps [swap $round hold $name R]
 }
+set clock_swaps 0
+foreach name $clock_drivers {
+  incr clock_swaps [swap $round clock $name SL]
+}
 close $swap_log
 puts "ECO: round $round, $setup_count setup and $hold_count hold endpoints within margin"
-if {$setup_count + $hold_count + $slew_swaps == 0} {
+if {$setup_count + $hold_count + $slew_swaps + $clock_swaps == 0} {
   puts "ECO: clean"
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/eco_setup.rpt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/eco_hold.rpt
-} elseif {$setup_swaps + $hold_swaps + $slew_swaps == 0} {
+} elseif {$setup_swaps + $hold_swaps + $slew_swaps + $clock_swaps == 0} {
   puts "ECO: stuck, no cell left to swap on the endpoints within margin"
   puts "ECO: $under_design endpoints under the design margins"
 }
 lassign [cell_count] total slvt
-puts [format "ECO: %d cells to SLVT for setup, %d for slew, %d cells to RVT; SLVT share %.2f%%" \
-  $setup_swaps $slew_swaps $hold_swaps [expr {100.0 * $slvt / $total}]]
+puts [format "ECO: %d cells to SLVT for setup, %d for slew, %d for clock slew, %d cells to RVT; SLVT share %.2f%%" \
+  $setup_swaps $slew_swaps $clock_swaps $hold_swaps [expr {100.0 * $slvt / $total}]]
 
 write_db $work_dir/5_3_eco.odb

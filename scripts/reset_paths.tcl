@@ -38,8 +38,9 @@ source_constraints 1
 # Paths
 # =============================================================================
 # The core reset leaves its synchronizer at u_core_reset.u_assert2 and
-# u_release2, and reaches syn_ready and wt_valid through the output logic.
-set sources [get_cells -quiet {u_core_reset.u_assert2 u_core_reset.u_release2}]
+# u_release2, and since release 2.0 at the port gates' copies of u_assert2,
+# and reaches syn_ready and wt_valid through the output logic.
+set sources [get_cells -quiet {u_core_reset.u_assert2 u_core_reset.u_release2 u_core_reset.g_gate*.u_assert2}]
 if {[llength $sources] == 0} {
   utl::error FLW 982 "no core reset synchronizer flop found"
 }
