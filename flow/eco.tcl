@@ -204,9 +204,11 @@ puts "ECO: [llength $slew_drivers] drivers of pins within [expr {320 - $slew_lim
 # Sign-off limits the slew at every clock pin to 60 ps at TT. The tree
 # builder hung one register of run 28 on a trunk net, 40 um from its BUFx16f,
 # at 68.5 ps at SS and 61.4 ps at TT; this session times SS, so its limit is
-# 62 ps there, read as the worst over the loaded scenes, which is SS. The
-# SLVT twin of the driver drives the net harder.
-set clock_slew_limit_ps 62.0
+# 66 ps there, read as the worst over the loaded scenes, which is SS. The
+# SLVT twin of the driver drives the net harder. The swap moves the clock of
+# everything below the driver earlier: at 62 ps the ECO made seven drivers
+# SLVT, five of them clock gates, and hold at FF fell to +3.3 ps.
+set clock_slew_limit_ps 66.0
 set clock_drivers {}
 foreach pin [sta::all_registers -clock_pins] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
