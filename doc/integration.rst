@@ -556,11 +556,40 @@ at 1.1 GHz and 10 ``ring_clk`` cycles. A controller that counts the 100
 ``ring_clk`` cycles, which is under the minimum that the ring half of the
 bridge needs.
 
-.. note::
-
-   Placeholder. Figures of the release build follow in section 13.3.
-
 13.3 Measured at the ports
 --------------------------
 
-The figures of this section come from the release 2.0 run record.
+The figures below are run 28's, the release build, timed with sign-off's
+extraction of the final layout (``runs/r21_release20.rst``). The mean
+``clk`` insertion at the port registers is listed with the spread of each
+group; the Liberty arcs carry the same clock.
+
+=======================  ===========  ===========  ============  ============
+Port group               Mean at SS   Spread, SS   Mean at FF    Spread, FF
+=======================  ===========  ===========  ============  ============
+``syn_data``             257.8 ps     30.9 ps      162.8 ps      22.6 ps
+``syn_valid``            266.7 ps     3.5 ps       173.1 ps      3.8 ps
+``wt_ready``             253.7 ps     22.6 ps      158.7 ps      16.1 ps
+``wt_data``              254.7 ps     21.5 ps      159.4 ps      15.1 ps
+All ``clk`` port groups  255.3 ps     56.8 ps      160.4 ps      27.7 ps
+``ring_clk`` ports       146.4 ps     6.4 ps       96.7 ps       6.7 ps
+=======================  ===========  ===========  ============  ============
+
+The widest ``clk`` spread comes from the scan chain ends: the earliest port
+register is ``g_lane[0].u_store.write_address_q[0]`` (222.1 ps at SS), which
+the tree builder hung on a trunk net. Sign-off's port skew, which it judges
+against 50 ps, is given in the release notes, section 8.3.
+
+The core reset reaches ``syn_ready`` and ``wt_valid`` from its own copies
+of the synchronizer's last stage. Their clock-to-output arcs at SS and
+5.76 fF are listed below beside release 1.1's and 1.2's.
+
+=============  ===============  ===============  ===============
+Output         Release 1.1      Release 1.2      Release 2.0
+=============  ===============  ===============  ===============
+``syn_ready``  515.9, 520.7 ps  525.4, 534.6 ps  482.3, 472.7 ps
+``wt_valid``   606.5, 609.1 ps  616.7, 622.9 ps  507.8, 506.2 ps
+=============  ===============  ===============  ===============
+
+Each cell gives the rise and the fall delay. A top that budgeted its matcher
+inputs on release 1.1's or 1.2's arcs keeps its margin.

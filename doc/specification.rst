@@ -15,7 +15,8 @@ controller. It runs offset min-sum belief propagation on a flooding schedule
 over the detector error model of a distance-5 surface-code patch and sends one
 posterior weight per fault hyperedge to the matcher at the end of every window
 step. The block is hardened in ASAP7 as one flat macro that runs at 1.0 GHz at
-the slow corner (SS, 0.63 V, 100 C). The controller places eight copies, one
+the slow corner (SS, 0.63 V, 100 C), and from release 2.0 also at a 1.1 GHz
+grade. The controller places eight copies, one
 per logical patch, on a shared configuration ring.
 
 The top module and the sign-off level are both named ``konini_bpd``. The
@@ -27,9 +28,11 @@ The port list, the registers and the ring packets are defined in the interface
 specification (``doc/interface.rst``). This document covers the algorithm,
 the micro-architecture, clocking and the physical plan.
 
-This is release 1.2. It is release 1.1 with read-and-clear aliases of the
-status and counter registers, made as an ECO on release 1.1's database
-(section 12). Sections 2 to 11 describe release 1.1, which is the base.
+This is release 2.0, the block built again with release 1.2's function and
+signed off at 1.0 GHz and at 1.1 GHz from one database (section 13).
+Sections 2 to 11 describe release 1.1, section 12 the read-and-clear aliases
+of release 1.2, which were made as an ECO on release 1.1's database and are
+now part of the RTL.
 
 2 Algorithm
 ===========
@@ -630,7 +633,8 @@ the block, so the patched copy and the ECO stages of section 12.2 are no
 longer built. The gates of ``syn_ready`` and ``wt_valid`` take their own
 copies of the core reset synchronizer's last stage, so that the reset net's
 buffer tree stays out of the output paths. The copies equal the synchronized
-reset from the first clock edge on, so the ports behave as in release 1.2. The register map, ``IDENT`` revision 1, the pipeline depth of
+reset from the first clock edge on, so the ports behave as in release 1.2.
+The register map, ``IDENT`` revision 1, the pipeline depth of
 section 5, every latency at the ports and the cycle count of every step stay
 as in release 1.2, and release 1.2's testbench checks them unchanged. The
 outline of 184.120 x 131.520 um, the pins, the places of the SRAM pairs and

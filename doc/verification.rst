@@ -350,3 +350,45 @@ all modules and 19 of 20 in control logic. The survivors were numbers 20
 line 133 with ``req_seen_q`` stuck at 0, survives release 1.1's bench and is
 caught by the patched ``test=ring``, since a transfer served twice clears an
 alias's register twice.
+
+6 Release 2.0
+=============
+
+Release 2.0's testbench is release 1.2's, now in ``tb/`` itself, and
+``design.json`` keeps ``clk`` at 1.0 ns, so sign-off's bench runs of both
+configurations are those of release 1.2. The checks below were added for
+the grade and for the port gates' reset copies. Each was seen to fail on a
+bad input, as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Check
+     - What it shows
+     - Failure case
+   * - ``scripts/run_bench_grade.sh``, ``test=resets`` and
+       ``test=workload`` at 0.909 ns (CI)
+     - The bench's resets of 100 ns (110 cycles) and the workload pass at
+       the grade's clock. Sign-off's clock probe reads 0.910 ns, the 1 ps
+       time step's rounding.
+     - A test name that the bench refuses fails.
+   * - ``tests/cases/proofs/reset_copies.sby`` (CI and own checks)
+     - Each copy of the core reset synchronizer's last stage equals
+       ``reset_n`` from the first clock edge on, in both modes, for any
+       reset pin waveform.
+     - The task ``power_on`` asserts it before the first edge and fails.
+   * - ``scripts/equiv_reset_sync.sh`` (CI)
+     - ``reset_n`` of the new synchronizer is equivalent to release 1.2's
+       unit, with the registers matched by name.
+     - A copy with the bypass select inverted fails.
+   * - ``scripts/compare_pins.py`` (own checks)
+     - The PIN sections of the new LEF equal release 1.2's.
+     - A copy with ``syn_valid`` moved by 0.192 um fails.
+
+Coverage and mutants ran on the new RTL in CI (run of commit ``71b4372``):
+100% of lines and 99.3% of branches, the two uncovered branches being the
+test-mode arms of the synchronizer's output selects
+(``rtl/bpd_reset_sync.v`` lines 51 and 67), which the bench never drives;
+29 of 30 and 19 of 20 mutants caught, with release 1.2's survivors 20
+(``bpd_conflict_detector.v`` line 175) and 99 (``bpd_ring_node.v`` line 147).

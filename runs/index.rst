@@ -250,7 +250,7 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - 7,379
      - ``r21_release20.rst``
    * - 26
-     - first release build at ``db432b4``, stopped after global route for the reset change
+     - first release build at ``db432b4``, stopped after global route for the reset change (development)
      - +25.0
      - 0
      - +38.6 (SS)
@@ -266,4 +266,13 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - -
+     - ``r21_release20.rst``
+   * - 28
+     - release 2.0: make views, make signoff (``konini_bpd`` and ``konini_bpd_1g1`` SIGNOFF PASS), --release of both
+     - +30.5 (909 ps), +117.2 (1.0 GHz)
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 7,317
      - ``r21_release20.rst``
