@@ -1,13 +1,14 @@
 ..
    -----------------------------------------------------------------------------
-   release_notes.rst    Konini-BPD releases 1.0 and 1.1
+   release_notes.rst    Konini-BPD releases 1.0 to 2.0
    -----------------------------------------------------------------------------
 
 ==================================
 Konini-BPD release notes
 ==================================
 
-Sections 1 to 5 cover release 1.0, and section 6 covers release 1.1.
+Sections 1 to 5 cover release 1.0, section 6 release 1.1, section 7 release
+1.2 and section 8 release 2.0.
 
 1 Release
 =========
@@ -496,3 +497,191 @@ The limitations of sections 5 and 6.7 stand, except those below.
        survivor of release 1.1, is caught by the patched ``test=ring``.
    * - Hold margin
      - Hold at FF stays at +11.3 ps, 1.3 ps over the design margin.
+
+8 Release 2.0
+=============
+
+8.1 Release
+-----------
+
+Release 2.0 is the block built again at a second speed grade of 1.1 GHz
+(909 ps at SS, 0.63 V, 100 C), from release 1.2's RTL, with the read-and-clear
+aliases synthesized with the rest. One database is signed off twice:
+``signoff/konini_bpd.toml`` at 1.0 GHz against the block's limits, and
+``signoff/konini_bpd_1g1.toml`` at 1.1 GHz against the grade's. The function,
+register map, ``IDENT`` revision 1, latencies and cycle counts are release
+1.2's, and so are the outline, the signal and supply pins, the SRAM places and
+the two M7 channels (specification, section 13). Releases 1.0, 1.1 and 1.2
+are rebuilt from their own commits (``a863d59``, ``c5bf399``, and ``415dc04``
+moved to ``bfdce6a``, as their records say).
+
+Release 2.0 is run 28 (``runs/r21_release20.rst``). Its flow ran in a
+clean clone with ``build/`` linked to an empty folder and 12 threads, and
+the clone was moved to each commit that changed a stage before that stage
+ran, so the layout is the one that commit ``f56c0f3`` builds. The views
+were committed (``08cf0df``), and ``make signoff`` in the same clone, from
+the stage stamps, signed off both configurations and ran the own checks.
+After the run table of sign-off was committed (``91356b7``), ``signoff run
+--release`` ran for both configurations in the clone. The verdict lines
+were::
+
+   SIGNOFF PASS konini_bpd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS konini_bpd_1g1: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS konini_bpd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS konini_bpd_1g1: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+All 21 own checks passed (``scripts/final_checks.sh``), each with its failure
+case, and ``make signoff`` ended with ``signoff exit 0, 1.1 GHz grade exit 0,
+own checks exit 0``.
+
+8.2 What changed
+----------------
+
+- The constraints take the ``clk`` period from ``CLK_PERIOD_PS`` and derive
+  the port budgets from it (specification, section 13.4).
+- Repair may size scan flops once they are inserted. In release 1.2 the
+  worst path started at an SDFHx1 at fanout 9, which no repair could size.
+- Every port buffer stands at its pin, and the intake's registers are kept
+  in the band between the west macro pairs, so that the enables of its
+  clock gates stay short after 45% of the period outside.
+- Signal pins are placed from release 1.2's LEF, so the PIN sections of the
+  LEF equal release 1.2's (own check ``pins_release12``).
+- The port gates of ``syn_ready`` and ``wt_valid`` take their own copies of
+  the core reset synchronizer's last stage, which closes release 1.2's open
+  item on the reset's root net (section 8.3).
+- The global-route repair keeps slews 15% inside the limit, and the ECO
+  makes the driver of a clock pin over 66 ps of slew at SS SLVT.
+- No pipeline stage, RTL restructuring or useful skew was needed: after these
+  changes every path class met the repair margin of 30 ps at global route
+  (runs 24 and 25).
+
+8.3 What is signed off
+----------------------
+
+Both configurations read the same database, GDS, netlist and SDC files, and
+differ in the ``clk`` period of the functional mode, the port budgets that
+follow from it, the SRAM power for the IR drop (4.0 and 4.4 mW a macro) and
+the workload's clock for power. The main figures are listed below beside
+release 1.2's, all from sign-off.
+
+==========================  ====================  ====================  ====================
+Figure                      Release 1.2, 1.0 GHz  Release 2.0, 1.0 GHz  Release 2.0, 1.1 GHz
+==========================  ====================  ====================  ====================
+Setup slack, func SS        +41.4 ps              +117.2 ps             +30.5 ps
+Setup slack, func TT        +185.0 ps             +241.8 ps             +191.7 ps
+Setup slack, func FF        +256.9 ps             +309.3 ps             +259.3 ps
+Setup slack, shift SS       +806.3 ps             +818.6 ps             +727.6 ps
+Setup slack, shift TT       +868.0 ps             +874.9 ps             +783.9 ps
+Setup slack, shift FF       +901.2 ps             +905.3 ps             +814.3 ps
+Hold slack, func SS         +32.6 ps              +14.2 ps              +14.2 ps
+Hold slack, func TT         +21.0 ps              +6.3 ps               +6.3 ps
+Hold slack, func FF         +11.3 ps              +1.9 ps               +1.9 ps
+Hold slack, shift SS        +32.6 ps              +14.2 ps              +14.2 ps
+Hold slack, shift TT        +21.0 ps              +6.3 ps               +6.3 ps
+Hold slack, shift FF        +11.3 ps              +1.9 ps               +1.9 ps
+Power on the workload, TT   64.21 mW              64.23 mW              70.49 mW
+Power in the SRAMs          54.56 mW              54.56 mW              59.89 mW
+Power outside the SRAMs     9.64 mW               9.66 mW               10.60 mW
+Clock power                 3.79 mW               3.81 mW               4.19 mW
+Workload energy             1,823.0 nJ            1,823.6 nJ            1,823.1 nJ
+Static IR drop, worst rail  1.39%                 1.40%                 1.53%
+clk skew                    41.7 ps               59.0 ps               59.0 ps
+Port skew                   21.2 ps               33.8 ps               33.8 ps
+Placed cells                51,187                51,240                51,240
+Wire length                 379,422 um            396,413 um            396,413 um
+==========================  ====================  ====================  ====================
+
+Hold does not depend on the period, so both configurations read the same
+hold slack. Hold at FF, +1.9 ps, is under the design margin of +10 ps: the
+worst path runs from the scan input port ``scan_in[14]`` to a scan flop's
+SI pin. The ECO times SS and FF together, and the port budgets refer to the
+mean clock arrival of every loaded corner, so it read +11.0 ps on that path;
+sign-off times FF alone. The setup aims hold at both clocks (+30.5 ps at
+909 ps, +117.2 ps at 1.0 GHz against release 1.2's +41.4 ps). At 1.1 GHz
+the power outside the SRAMs is 10.60 mW and the clock power 4.19 mW (aims
+11.1 and 4.38 mW). The grade's power run clocked the workload at 0.909 ns
+(its log in ``build/signoff/konini_bpd_1g1/activity/run.log`` reads
+``SIGNOFF clock clk 0.910000`` and ``BENCH PASS``), and its energy, 1,823.1
+nJ, is within 0.03% of the 1.0 GHz run's.
+
+The core reset now reaches ``syn_ready`` and ``wt_valid`` from the port
+gates' own copies of the synchronizer's last stage, which closes release
+1.2's open item. At SS with sign-off's extraction and 1,000 ps
+(``scripts/reset_paths.tcl``):
+
+=============  ===========  ===========  ===========
+Slack          Release 1.1  Release 1.2  Release 2.0
+=============  ===========  ===========  ===========
+``syn_ready``  247.3 ps     231.8 ps     320.3 ps
+``wt_valid``   204.6 ps     189.2 ps     314.5 ps
+=============  ===========  ===========  ===========
+
+Their Liberty arcs at SS and 5.76 fF are 482.3 and 507.8 ps (rise) against
+release 1.1's 515.9 and 606.5 ps (integration notes, section 13.3).
+
+8.4 Views
+---------
+
+The views are written from the one final database and committed in
+``views/``, under the ``[[rebuilt]]`` of both configurations. The Liberty
+arcs do not depend on the period. The hand-off SDC carries the flow's 909
+ps, and a top at 1.0 GHz sets its own period. The sums are those of run
+28's files (``runs/r21/sha256.txt``).
+
+The views and their sums are listed below.
+
+===========================  =========  ====================================================================
+View                         Committed  SHA-256 of the release build's file
+===========================  =========  ====================================================================
+``konini_bpd.lef``           yes        ``97b70e273987230d5bd5a99f9093ed8d77015bab0f3339880af11a920ac5761f``
+``konini_bpd_SS.lib``        yes        ``44545ad6af5e45aa66829a931233cb104c9d3bc69f0314980a7d1dc716f07e28``
+``konini_bpd_FF.lib``        yes        ``1f845b54ffd75a1d877a24670f18cfe1327401d7fa2ece74686dab0f6e96ddc5``
+``konini_bpd_shift_SS.lib``  yes        ``0b4c1061df74aa0a8dfa2e53a1c17442bc0b8effe804cf73fdac0141cd0fa619``
+``konini_bpd_shift_FF.lib``  yes        ``f9266b71698cc7622d9d6f5400be171d35ec98003246d3001e8f043907f50688``
+``konini_bpd.v`` (netlist)   no         ``39cd4b91654038e064513f02ccb72961863ff0569ab6a4d0d9069b82f8f6cc0e``
+``konini_bpd.spef``          no         ``b8c577431c2de7939b871351296ab2983a91c1be5a2167f1f2e36ffb95e54514``
+``konini_bpd.sdc``           no         ``e6b98f1cd2e3d0707d9d1bc8d6588d0124fd850a6b94e6fb149f0c0077fee595``
+``6_final.gds``              no         ``7f5879212c88de403470d72c7d9092cc0fa423dce71e33b81680679881a92bd7``
+===========================  =========  ====================================================================
+
+The PIN sections of ``views/konini_bpd.lef`` equal those of release 1.2's
+``views_eco1/konini_bpd.lef`` (own check ``pins_release12``), so the
+signal and supply pins are in release 1.2's places.
+
+8.5 Known limitations
+---------------------
+
+The limitations of sections 5, 6.7 and 7.5 stand, except those below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Limitation
+     - In release 2.0
+   * - Clock tree
+     - ``clk`` skew is 59.0 ps by sign-off against the project's aim of
+       40 ps, missed by three builds: run 22 with gates sized to 60 ps of
+       slew (48.2 ps), run 27 with 45 ps (50.7 ps, and more clock power) and
+       run 28 with 60 ps (59.0 ps). In run 28 the earliest register is one
+       that the tree builder hung on a trunk net, 33 ps ahead of the mean
+       after the ECO made its driver SLVT for slew, and the latest lie in
+       the intake's west band (``runs/r21_release20.rst``).
+   * - Reset-path output arcs
+     - Closed. The port gates' reset copies make the arcs of ``syn_ready``
+       and ``wt_valid`` shorter than release 1.1's (section 8.3).
+   * - Views
+     - One set of views serves both grades. The Liberty arcs are the same
+       at either clock, and the SDC carries 909 ps.
+   * - Coverage
+     - The test-mode arms of the reset synchronizer's output selects are
+       not reached by the bench (99.3% of branches).
+   * - Mutants
+     - Survivors 20 (``bpd_conflict_detector.v`` line 175) and 99
+       (``bpd_ring_node.v`` line 147) stand, as in release 1.2.
+   * - Hold margin
+     - Hold at FF is +1.9 ps against the design margin of +10 ps, on a
+       path from ``scan_in[14]`` (section 8.3). Judging the ECO's hold on
+       port paths with FF alone loaded would have found it.
+   * - Router markers of the released layout
+     - Does not apply: release 2.0 is routed anew, with no ECO routing.

@@ -3,9 +3,9 @@
    r21_release20.rst    1.1 GHz grade and release 2.0
    -----------------------------------------------------------------------------
 
-================================================
-Runs 21 and later: the 1.1 GHz grade, release 2.0
-================================================
+=============================================
+Runs 21 to 28: the 1.1 GHz grade, release 2.0
+=============================================
 
 Release 2.0 builds the block again from release 1.2's RTL, with the
 read-and-clear aliases synthesized with the rest, and signs one database off
@@ -198,17 +198,17 @@ region and ended with run 22's figures, as the regions had no effect. Run
 clock gate slew limit of 45 ps in place of 60 ps. The figures are from the
 flow's stage lines (SS and FF loaded together).
 
-==================================  ========  ========  ========
-Figure                              Run 22    Run 24    Run 25
-==================================  ========  ========  ========
-Setup at placement, SS              +81.2     +58.3     +58.3
-Setup after the tree, before repair -337.7    -98.2     -105.1
-Setup, tree repaired                +15.9     +28.6     +28.3
-Setup, global route repaired        +24.3     +27.1     +25.0
-``clk`` arrival spread at SS        49.5      43.8      40.3
-Hold buffers of the tree stage      3,603     3,232     3,564
-Cells at global route               51,540    51,298    51,677
-==================================  ========  ========  ========
+====================================  ========  ========  ========
+Figure                                Run 22    Run 24    Run 25
+====================================  ========  ========  ========
+Setup at placement, SS                +81.2     +58.3     +58.3
+Setup after the tree, before repair   -337.7    -98.2     -105.1
+Setup, tree repaired                  +15.9     +28.6     +28.3
+Setup, global route repaired          +24.3     +27.1     +25.0
+``clk`` arrival spread at SS          49.5      43.8      40.3
+Hold buffers of the tree stage        3,603     3,232     3,564
+Cells at global route                 51,540    51,298    51,677
+====================================  ========  ========  ========
 
 With the group, the round and pending flops lie within x = 23 to 38 um,
 and the worst port path at global route in run 24 is ``syn_valid`` to a copy
@@ -298,3 +298,211 @@ Port skew (ps)                      26.7      24.9
 Placed cells                        51,565    51,650
 Wire length (um)                    377,256   397,971
 ==================================  ========  ========
+
+Release build (run 28)
+======================
+
+Run 28 is release 2.0. It ran in a clean clone of commit ``a80b98f`` with
+``build/`` linked to an empty folder under ``/var/cache`` and 12 threads,
+as ``make views``. Before the stages they change had run, the clone was
+moved to ``f13b8ac`` (the global-route slew margin, ahead of global routing)
+and then to ``ee33a55`` (the gate slew limit of 60 ps; the tree stage and
+every later one ran again). The stage stamps hash their inputs' content, so
+that build is the one that a clean clone of ``ee33a55`` gives. Its views were
+committed (``9080fc9``), the clone moved to that commit, and ``make signoff``
+ran from the stamps. The ``konini_bpd`` sign-off then failed ``clocks`` on
+one pin, and was stopped:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 225 s
+           fail slew/func/TT: 61.391 ps (at most 60), g_lane[0].u_store.write_address_q[0]_reg/CLK; 1 of 10028 pins over
+
+The tree builder had hung that one register on a trunk net, 40 um from its
+BUFx16f, beside twelve leaf buffers (68.5 ps at SS). The ECO now makes the
+driver of a clock pin over a limit at SS its SLVT twin. At 62 ps it took
+seven drivers, five of them clock gates, and hold at FF fell to +3.3 ps, so
+the stage stopped under the design margin (commit ``ae1c4a2``). At 66 ps
+(``f56c0f3``) it took the trunk buffer alone and ended clean at +30.5 ps
+setup and +11.0 ps hold on its own extraction. The clone was moved to each
+of those commits and ``make views`` ran the ECO, finish and view stages
+again. The new views were committed (``08cf0df``), the clone moved to that
+commit, and ``make signoff`` ran from the stamps: no stage ran again, both
+configurations were signed off and the own checks ran. After the run table of sign-off was committed
+(``91356b7``), ``signoff run --release`` ran for both configurations in the clone
+(``r21/release.txt``). The verdict lines were:
+
+.. code-block:: text
+
+   SIGNOFF PASS konini_bpd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS konini_bpd_1g1: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS konini_bpd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS konini_bpd_1g1: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+All 21 own checks passed (``scripts/final_checks.sh``), each with its failure
+case, and ``make signoff`` ended with ``signoff exit 0, 1.1 GHz grade exit 0,
+own checks exit 0``.
+
+The flow stages took 54 minutes (runtime reports of run 28). The
+global-route repair reached +30.3 ps and the ECO +30.5 ps at SS on the flow's
+own estimates, with 141 cells made SLVT for setup, 3 for slew and 1 for
+clock slew, and 17 made RVT for hold.
+
+Setup endpoints by class
+------------------------
+
+The table gives the endpoints of the final layout under 0 ps and under the
+design margin, timed with sign-off's SS extraction at both clocks
+(``make record``), beside release 1.2's at 909 ps.
+
+.. list-table:: Setup endpoints by class, SS, func (failing / under +20 ps, worst ps)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2 at 909 ps
+     - Run 28 at 909 ps
+     - Run 28 at 1,000 ps
+     - Run 28, worst path at 909 ps
+   * - conflict to gather
+     - 117 / 168, -49.6
+     - 0 / 0, +37.3
+     - 0 / 0
+     - ``u_conflict.f3_bank_q[60]`` to ``g_bank[15].u_bank.g1_gather_q[0]``
+   * - scatter to bank
+     - 0 / 0
+     - 0 / 0, +114.1
+     - 0 / 0
+     - ``u_scatter.c2_serve_q[11]`` to ``g_bank[3].u_bank.s1_entry_q[5]``
+   * - SRAM to lane
+     - 0 / 0
+     - 0 / 0, none under +200
+     - 0 / 0
+     -
+   * - stall and swap enables
+     - 0 / 0
+     - 0 / 0, none under +200
+     - 0 / 0
+     -
+   * - ports
+     - 6 / 9, -10.6
+     - 0 / 0, +68.2
+     - 0 / 0
+     - ``wt_ready`` to a copy of the weight output's entry gate
+   * - other
+     - 18 / 24, -34.5
+     - 0 / 0, +30.5
+     - 0 / 0
+     - ``u_ring_bridge.xfer_select[2]`` to the write data of ``g_lane[0]``'s SRAM
+   * - worst slack
+     - -49.6
+     - +30.5
+     - +119.8
+     -
+
+The worst path at 1,000 ps in the script (+119.8 ps) and in sign-off
+(+117.2 ps) differ by the mean arrival that the port budgets refer to; the
+script loads SS alone, and sign-off's timing session its own corner set.
+The worst paths are in ``r21/classes_final_909_worst.txt`` (every class,
+under +200 ps) and ``r21/worst_paths_*.txt``.
+
+Figures
+-------
+
+The figures below are sign-off's: release 1.2 from run 19's report, release
+2.0 from run 28's, at 1.0 GHz (``konini_bpd``) and at 1.1 GHz
+(``konini_bpd_1g1``) on the one database. Hold does not depend on the period.
+Hold at FF, +1.9 ps, misses the design margin of +10 ps on the path from
+``scan_in[14]`` to a scan flop: the ECO times SS and FF together and read
++11.0 ps there, since the port budgets refer to the mean arrival of every
+loaded corner, while sign-off times FF alone.
+
+==========================  ====================  ====================  ====================
+Figure                      Release 1.2, 1.0 GHz  Release 2.0, 1.0 GHz  Release 2.0, 1.1 GHz
+==========================  ====================  ====================  ====================
+Setup slack, func SS        +41.4 ps              +117.2 ps             +30.5 ps
+Setup slack, func TT        +185.0 ps             +241.8 ps             +191.7 ps
+Setup slack, func FF        +256.9 ps             +309.3 ps             +259.3 ps
+Setup slack, shift SS       +806.3 ps             +818.6 ps             +727.6 ps
+Setup slack, shift TT       +868.0 ps             +874.9 ps             +783.9 ps
+Setup slack, shift FF       +901.2 ps             +905.3 ps             +814.3 ps
+Hold slack, func SS         +32.6 ps              +14.2 ps              +14.2 ps
+Hold slack, func TT         +21.0 ps              +6.3 ps               +6.3 ps
+Hold slack, func FF         +11.3 ps              +1.9 ps               +1.9 ps
+Hold slack, shift SS        +32.6 ps              +14.2 ps              +14.2 ps
+Hold slack, shift TT        +21.0 ps              +6.3 ps               +6.3 ps
+Hold slack, shift FF        +11.3 ps              +1.9 ps               +1.9 ps
+Power on the workload, TT   64.21 mW              64.23 mW              70.49 mW
+Power in the SRAMs          54.56 mW              54.56 mW              59.89 mW
+Power outside the SRAMs     9.64 mW               9.66 mW               10.60 mW
+Clock power                 3.79 mW               3.81 mW               4.19 mW
+Workload energy             1,823.0 nJ            1,823.6 nJ            1,823.1 nJ
+Static IR drop, worst rail  1.39%                 1.40%                 1.53%
+clk skew                    41.7 ps               59.0 ps               59.0 ps
+Port skew                   21.2 ps               33.8 ps               33.8 ps
+Placed cells                51,187                51,240                51,240
+Wire length                 379,422 um            396,413 um            396,413 um
+==========================  ====================  ====================  ====================
+
+Power outside the SRAMs is 9.66 mW at 1.0 GHz and 10.60 mW at 1.1 GHz
+(aim 11.1 mW), and clock power 4.19 mW at 1.1 GHz (aim 4.38 mW). The
+workload's energy is nearly the same at both clocks, since the grade's run
+takes the same cycles in less time. The grade's power run clocked the
+workload at 0.909 ns and passed (``r21/power_workload_1g1.txt``: the
+plusargs, ``SIGNOFF clock clk 0.910000`` and ``BENCH PASS``). The SLVT share is 0.3% of the cells
+(own check ``vt_mix``). The IR drop per rail is from the own IR map of each
+configuration's solve.
+
+Core reset at the outputs
+-------------------------
+
+The core reset's paths to the output valids are timed at SS with sign-off's
+extraction (``scripts/reset_paths.tcl``), and the Liberty arcs at 5.76 fF
+are read with ``scripts/output_arcs.py`` (``r21/output_arcs.txt``).
+
+=============  ===========  ===========  ===========  ===========
+Slack          Release 1.1  Release 1.2  Run 28,      Run 28,
+                                         1,000 ps     909 ps
+=============  ===========  ===========  ===========  ===========
+``syn_ready``  247.3 ps     231.8 ps     320.3 ps     270.3 ps
+``wt_valid``   204.6 ps     189.2 ps     314.5 ps     259.9 ps
+=============  ===========  ===========  ===========  ===========
+
+Release 1.1's and 1.2's figures are timed alike on their final databases
+with their sign-off extraction, at 1,000 ps. The arcs at SS and 5.76 fF,
+rise and fall, are listed below.
+
+=============  ===============  ===============  ===============
+Output         Release 1.1      Release 1.2      Release 2.0
+=============  ===============  ===============  ===============
+``syn_ready``  515.9, 520.7 ps  525.4, 534.6 ps  482.3, 472.7 ps
+``wt_valid``   606.5, 609.1 ps  616.7, 622.9 ps  507.8, 506.2 ps
+=============  ===============  ===============  ===============
+
+Clock tree
+----------
+
+Sign-off reads a ``clk`` skew of 59.0 ps (aim 40 ps, release 1.2 41.7 ps),
+a mean insertion of 255.8 ps at SS, the slowest clock pin at 59.8 ps of
+slew at TT (limit 60 ps) and a port skew of 33.8 ps (limit 50 ps). The
+earliest register is ``g_lane[0].u_store.write_address_q[0]`` at 222.1 ps
+(``r21/port_clocks_SS.txt``), the one that the tree builder hung on a trunk
+net and whose driver the ECO made SLVT, 33 ps ahead of the mean. The aim was
+missed by runs 22 (48.2 ps, gates sized to 60 ps of slew), 27 (50.7 ps, 45
+ps) and 28 (59.0 ps, 60 ps with the ECO's swap), and stays open.
+
+Pictures and paths
+------------------
+
+``r21/layout_run28.png`` is the layout, also the README's. The worst setup
+and hold paths by mode and corner at both clocks are in
+``r21/worst_paths_*.txt``, the classes in ``r21/classes_final_*.txt``, the
+port registers' clocks in ``r21/port_clocks_*.txt``, and the SHA-256 of the
+views and the layout in ``r21/sha256.txt``.
+
+What was not run
+----------------
+
+The DRC deck ran on sign-off's sample of windows only, as in every release.
+The SRAM model is typical only, so every path through an SRAM, the SRAM
+power and the IR drop rest on that view and the specification's power per
+macro. No run compared the block flat inside a top.

@@ -4,111 +4,140 @@ Konini-BPD is the belief-propagation soft-weight engine of a quantum
 error-correction controller. It runs offset min-sum belief propagation on a
 flooding schedule over the detector error model of a distance-5 surface-code
 patch and sends one posterior weight per fault hyperedge to the matcher after
-every window step. The block is one flat ASAP7 macro at 1.0 GHz (SS, 0.63 V,
-100 C) with four hyperedge lanes and eight 256x64 SRAMs. The controller places
-eight copies on a shared configuration ring.
+every window step. The block is one flat ASAP7 macro with four hyperedge
+lanes and eight 256x64 SRAMs, in two speed grades from one layout: 1.0 GHz
+and 1.1 GHz at SS, 0.63 V, 100 C. The controller places eight copies on a
+shared configuration ring.
 
-![Layout of release 1.2 (run 19, the release build): placed cells, M4 to M7 signal wiring and the eight SRAMs](runs/r17/layout_run19.png)
+![Layout of release 2.0 (run 28, the release build): placed cells, M4 to M7 signal wiring and the eight SRAMs](runs/r21/layout_run28.png)
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 adds read-and-clear aliases of `STATUS` and the five event
-counters at 0x13 to 0x18, and the revision 1 in `IDENT` bits [7:4]
-(doc/interface.rst, sections 5 and 8). A host can now acknowledge an error
-or start a new counting interval without the `ENABLE` edge, which drops the
-records in flight. It is an ECO on release 1.1's final database: release
-1.1's RTL, constraints and flow are the base of this checkout, the RTL, model
-and testbench changes are patches in `eco/` that `make` applies to a copy in
-`build/eco1`, and `eco/eco1_*.tcl` patches the database with 143 new cells on
-sites that fillers held, and a setup round adds two buffers on the paths
-that the new wires slowed. No start cell moved or changed. Its hand-off
-views are in `views_eco1/`, and release 1.1's stay in `views/`.
+Release 2.0 is the block built again for a second speed grade at 1.1 GHz
+(909 ps), with release 1.2's function synthesized with the rest of the RTL.
+One database is signed off twice: `signoff/konini_bpd.toml` at 1.0 GHz
+against the block's limits, and `signoff/konini_bpd_1g1.toml` at 1.1 GHz
+against the grade's (doc/specification.rst, section 13). The outline, the
+signal and supply pins, the SRAM places and the two M7 channels are release
+1.2's, so either grade takes the same slot. The port budgets are shares of
+the `clk` period, and the reset minimum stays 100 ns, which is 110 `clk`
+cycles at 1.1 GHz (doc/integration.rst, section 13).
 
-Release 1.2 is run 19. `make signoff` in a clean clone of commit 415dc04,
-with `build/` linked to an empty folder and 12 threads, rebuilt release 1.1
-(SIGNOFF PASS, 28 passed; 16 own checks passed; final database with release
-1.1's SHA-256) and ran the ECO's first stages. The clone then moved to
-commit bfdce6a, which adds the setup round and changes neither the base nor
-those stages, and `make eco1-signoff` finished release 1.2: SIGNOFF PASS for
-`konini_bpd_eco1` (29 passed) and all 12 own checks of the ECO layout.
-`signoff run signoff/konini_bpd_eco1.toml --release` in `build/eco1` then
-gave SIGNOFF PASS (30 passed, `rebuilt` 5 of 5, `record` 20 of 20). The release notes are doc/release_notes.rst,
-section 7, with the SHA-256 of each view, and the record is
-runs/r17_release12.rst.
+Release 2.0 is run 28 (runs/r21_release20.rst). Its flow ran in a clean
+clone with `build/` linked to an empty folder under `/var/cache` and 12
+threads, and the clone was moved to each commit that changed a stage before
+that stage ran, so its layout is the one that commit f56c0f3 builds. The
+views were committed (08cf0df), and `make signoff` in the same clone, from
+the stage stamps, signed off both configurations and ran the own checks
+(all 21 passed). After the run table of sign-off was committed (91356b7), `signoff run
+--release` ran for both configurations in the clone:
 
-| Figure | Release 1.1 (run 16) | Release 1.2 (run 19) | Aim of 1.2 |
+    SIGNOFF PASS konini_bpd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF PASS konini_bpd_1g1: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF PASS konini_bpd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS konini_bpd_1g1: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The release notes are doc/release_notes.rst, section 8, with the SHA-256 of
+each view.
+
+The figures below are sign-off's, at both clocks on the one database of run
+28, beside release 1.2's (run 19, at 1.0 GHz).
+
+| Figure | Release 1.2, 1.0 GHz | Release 2.0, 1.0 GHz | Release 2.0, 1.1 GHz | Aim |
+|---|---|---|---|---|
+| Setup slack, func SS | +41.4 ps | +117.2 ps | +30.5 ps | +20 ps at 1.1 GHz, +41.4 ps at 1.0 GHz: met |
+| Setup slack, func TT | +185.0 ps | +241.8 ps | +191.7 ps |  |
+| Setup slack, func FF | +256.9 ps | +309.3 ps | +259.3 ps |  |
+| Setup slack, shift SS | +806.3 ps | +818.6 ps | +727.6 ps | +20 ps: met |
+| Setup slack, shift TT | +868.0 ps | +874.9 ps | +783.9 ps |  |
+| Setup slack, shift FF | +901.2 ps | +905.3 ps | +814.3 ps |  |
+| Hold slack, func SS | +32.6 ps | +14.2 ps | +14.2 ps |  |
+| Hold slack, func TT | +21.0 ps | +6.3 ps | +6.3 ps |  |
+| Hold slack, func FF | +11.3 ps | +1.9 ps | +1.9 ps | +10 ps: missed |
+| Hold slack, shift SS | +32.6 ps | +14.2 ps | +14.2 ps |  |
+| Hold slack, shift TT | +21.0 ps | +6.3 ps | +6.3 ps |  |
+| Hold slack, shift FF | +11.3 ps | +1.9 ps | +1.9 ps | +10 ps: missed |
+| Power on the workload, TT | 64.21 mW | 64.23 mW | 70.49 mW |  |
+| Power in the SRAMs | 54.56 mW | 54.56 mW | 59.89 mW |  |
+| Power outside the SRAMs | 9.64 mW | 9.66 mW | 10.60 mW | 11.1 mW at 1.1 GHz: met |
+| Clock power | 3.79 mW | 3.81 mW | 4.19 mW | 4.38 mW at 1.1 GHz: met |
+| Workload energy | 1,823.0 nJ | 1,823.6 nJ | 1,823.1 nJ |  |
+| Static IR drop, worst rail | 1.39% | 1.40% | 1.53% | 1.8%: met |
+| clk skew | 41.7 ps | 59.0 ps | 59.0 ps | 40 ps: missed |
+| Port skew | 21.2 ps | 33.8 ps | 33.8 ps | 50 ps (limit): met |
+| Placed cells | 51,187 | 51,240 | 51,240 | 56,300: met |
+| Wire length | 379,422 um | 396,413 um | 396,413 um |  |
+
+## Releases
+
+| Release | Commit | Run | What it is |
 |---|---|---|---|
-| Setup at SS, hold at FF (both modes) | +38.3 ps, +11.3 ps | +41.4 ps, +11.3 ps | design margins and no worse than 1.1 by 1 ps, met |
-| Power at TT | 64.20 mW | 64.21 mW | within 1%, met |
-| Static IR drop, VDD and VSS | 1.34%, 1.39% | 1.34%, 1.39% | 1.8%, met |
-| Router and DRC markers | 0, 0 | 0, 0 | 0, met |
-| Workload step, weights | 4,066 cycles, bit-exact | 4,066 cycles, bit-exact (alias reads during the run) | unchanged, met |
-| Cells added, removed, moved (sign-off `frozen`) | | 145, 0, 0 | 320, 0, 0 (twice the estimate), met |
-| Nets rerouted (same) | | 313 | 800, met |
-| Placed cells, wire length | 51,042, 377,664 um | 51,187, 379,422 um | |
+| 2.0 | f56c0f3 (flow), 08cf0df (views) | 28 | 1.1 GHz grade with release 1.2's function, one layout signed off at both clocks (runs/r21_release20.rst) |
+| 1.2 | 415dc04, moved to bfdce6a | 19 | read-and-clear aliases as an ECO on release 1.1 (runs/r17_release12.rst) |
+| 1.1 | c5bf399 | 16 | rebuilt clock tree and scan-hold recovery (runs/r14_release11.rst) |
+| 1.0 | a863d59 | 11 | first release (runs/r11_release.rst) |
 
-Release 1.1 is run 16: `make signoff` in a clean clone at commit c5bf399,
-SIGNOFF PASS (28 passed), and `signoff run signoff/konini_bpd.toml
---release` in the same clone SIGNOFF PASS (29 passed, `rebuilt` 5 of 5); it
-rebuilt the `clk` tree of release 1.0 (doc/release_notes.rst, section 6,
-record runs/r14_release11.rst). `make signoff` builds it again as the base,
-and the release 1.2 build reproduced its final database byte for byte.
-
-Release 1.0 is run 11: `make signoff` in a clean clone at commit a863d59
-gave SIGNOFF PASS, and `signoff run signoff/konini_bpd.toml --release` in
-the same clone SIGNOFF PASS (29 checks); record runs/r11_release.rst. It
-stays buildable from that commit.
+Each earlier release is rebuilt from its own commit with `make signoff`.
+Release 1.2's commit holds its ECO stages and its configuration
+`konini_bpd_eco1`, which the main line no longer has.
 
 ## Targets and results
 
-Figures are the release 1.2 build's (run 19, ECO configuration), from
-sign-off unless a bench run or a project script is named. Release 1.1's are
-in doc/release_notes.rst, section 6.
+Figures are the release 2.0 build's (run 28), from sign-off unless a bench
+run or a project script is named.
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 ns | setup slack +41.4 ps (design margin +20 ps) | sign-off |
-| Hold at FF | 0 | +11.3 ps (design margin +10 ps) | sign-off |
-| Scan shift (`shift` mode, 10 ns) | met | setup +806.3 ps at SS, hold +11.3 ps at FF; 17 chains shift in simulation | sign-off, own check |
-| Step of 16 iterations | at most 4,300 cycles | 4,066 cycles, with alias reads during the run | bench `test=workload` |
-| Full-window iteration | at most 264 cycles | 254 (248 records), 262 (256 records) | bench `test=workload`, `test=limits` |
-| Bank conflicts on the workload | 0 | 0 stall cycles | bench `test=workload` |
-| Placed cells | about 51,000 | 51,187; 44,791 cells at synthesis of the patched RTL | sign-off |
-| Outline | 184.120 x 131.520 um, frozen | 24,215.46 um2; release 1.1's outline, pins and placement kept | sign-off goal and `frozen` |
-| M7 reservation | a third of the tracks | 960 of 2,877 tracks in two channels, no wire, strap or LEF shape in them | own check |
-| Layers | M1 to M7, M8 and M9 power | signals on M2 to M7, supply pins on M9 | sign-off |
-| SLVT share | at most 25% | 0.03% | own check passes |
-| Static IR drop | 2% per rail (design margin 1.8%), 4 mW per SRAM | 1.34% on VDD, 1.39% on VSS | sign-off |
-| Power on the workload | | 64.2 mW at TT, 54.6 mW of it in the SRAMs, 3.79 mW in the clock | sign-off |
-| `clk` tree at SS | | 254 ps mean arrival at the port registers, 42 ps skew, 44 ps slowest slew at TT; port registers within 21 ps of the mean | sign-off |
-| Routing and DRC | no violation | 0 router markers, 0 DRC markers (54 of 266 windows drawn, 62 of the 145 ECO cells in them) | sign-off, scripts/eco_drc_windows.py |
-| Coverage and mutants | 90%; 85% and 70% | 100% lines, 99.6% branches; 96.7% and 95% on the patched RTL | sign-off |
+| Target | Limit | Result at 1.0 GHz | Result at 1.1 GHz | Source |
+|---|---|---|---|---|
+| Core clock at SS, 5% OCV | 1.0 ns; grade 909 ps | setup +117.2 ps | setup +30.5 ps (design margin +20 ps) | sign-off |
+| Hold at FF | 0 (design margin +10 ps) | +1.9 ps | +1.9 ps | sign-off |
+| Scan shift (`shift` mode, 10 ns) | met | setup +818.6 ps at SS, hold +1.9 ps at FF; 17 chains shift in simulation | setup +727.6 ps | sign-off, own check |
+| Step of 16 iterations | at most 4,300 cycles | 4,066 cycles | 4,066 cycles (3.70 us) | bench `test=workload`, at 0.909 ns by CI and the grade's power run |
+| Full-window iteration | at most 264 cycles | 254 (248 records), 262 (256 records) | same | bench `test=workload`, `test=limits` |
+| Placed cells | about 51,000; grade at most 56,300 | 51,240; 44,711 at synthesis | same | sign-off |
+| Outline and pins | 184.120 x 131.520 um, release 1.2's pins | 24,215.46 um2; PIN sections equal to release 1.2's | same | sign-off goal, own check |
+| M7 reservation | a third of the tracks | 960 of 2,877 tracks in two channels, no wire, strap or LEF shape in them | same | own check |
+| Layers | M1 to M7, M8 and M9 power | signals on M2 to M7, supply pins on M9 | same | sign-off |
+| SLVT share | at most 25% | 0.3% | same | own check |
+| Static IR drop | 2% per rail (design margin 1.8%) | 1.34% on VDD, 1.40% on VSS at 4 mW per SRAM | 1.47% on VDD, 1.53% on VSS at 4.4 mW per SRAM | sign-off, own IR maps |
+| Power on the workload | | 64.23 mW at TT, 54.56 mW in the SRAMs, 3.81 mW in the clock | 70.49 mW, 59.89 mW, 4.19 mW | sign-off |
+| `clk` tree at SS | skew aim 40 ps | 255.8 ps mean arrival, 59.0 ps skew, 59.8 ps slowest slew at TT (limit 60) | same | sign-off |
+| Routing and DRC | no violation | 0 router markers, 0 DRC markers in the drawn windows | same | sign-off |
+| Coverage and mutants | 90%; 85% and 70% | 100% lines, 99.3% branches; 96.7% and 95% | | sign-off in CI |
 
 ## Closed and open
 
-Closed: release 1.2 signs off at 1.0 GHz as an ECO on release 1.1, inside
-the frozen outline and with release 1.1's pins, placement and clock tree
-(`[frozen]`), its aims met: setup +41.4 ps and hold +11.3 ps (design margins
-+20 and +10 ps, release 1.1 +38.3 and +11.3 ps), IR drop 1.34% and 1.39%,
-power within 0.02% of release 1.1's, 0 router and DRC markers, and the
-workload's step and weights unchanged. The LEF and the four Liberty views in
-`views_eco1/` equal those that the release build wrote, and release 1.1's
-in `views/` equal the base build's (`[[rebuilt]]` of both configurations).
-The release 1.2 bench catches the mutant `bpd_ring_bridge.v` line 133
-(`req_seen_q` stuck at 0) that no release 1.1 test caught. `signoff/pending`
-holds no row. The integration notes are doc/integration.rst, section 12 for
-release 1.2.
+Closed: release 2.0 signs off at 1.0 GHz and at 1.1 GHz from one database
+and one `make signoff`, in both modes and at every corner, inside release
+1.2's outline with its pins (PIN sections equal) and SRAM places. At 909 ps
+setup is +30.5 ps at SS (design margin +20 ps); at 1.0 GHz setup is +117.2
+ps (release 1.2 +41.4 ps). Power outside the SRAMs is 10.60 mW and clock
+power 4.19 mW at TT at 1.1 GHz (aims 11.1 and 4.38 mW). Placed cells are
+51,240 (at most 56,300), SLVT 0.3% of the cells, IR drop at most 1.47% on VDD, 1.53% on VSS at
+4.4 mW per SRAM (aim 1.8%), 0 router and DRC markers. Release 1.2's open item
+on the core reset's root net is closed: the port gates take their own copies
+of the synchronizer's last stage, the reset paths to `syn_ready` and
+`wt_valid` have 320.3 and 314.5 ps of slack at 1.0 GHz (release 1.1: 247.3
+and 204.6 ps), and their Liberty arcs at SS are 482.3 and 507.8 ps (release
+1.1: 515.9 and 606.5 ps, rise at 5.76 fF). Release 1.2's function is folded
+into the RTL, model and testbench, and `signoff lock` passes. The review
+rows SG-1 to SG-3 are in doc/design_review.rst, section 5; the grade's
+power ran its workload at 0.909 ns (`SIGNOFF clock clk 0.910000`, `BENCH
+PASS` in the power run's log). `signoff/pending` holds no row.
 
-Open, and listed in doc/release_notes.rst, sections 5, 6.7 and 7.5: the
-alias clear loads the core reset's root net, which makes the reset path to
-`wt_valid` and `syn_ready` 14.5 ps slower at SS and their Liberty arcs 10 to
-16 ps longer (slack stays at 192.6 ps); the DRC deck checked 62 of the 145
-ECO cells' windows; the `clk` skew aim of release 1.1 (40 ps) stays missed
-at 41.7 ps by sign-off; the SRAM model is typical only, so paths through the
-SRAMs, their power and the IR drop are estimates; the SRAMs are black boxes
-in DRC and LVS; the hold margin is thin (+1.3 ps over the design margin);
-two mutant survivors of the release 1.2 draw (`bpd_conflict_detector.v`
-line 175, `bpd_ring_node.v` line 147) have no test.
+Open, and listed in doc/release_notes.rst, section 8.5:
+- Hold margin: hold at FF is +1.9 ps by sign-off, under the design margin
+  of +10 ps, on the scan input port `scan_in[14]` to a scan flop. The ECO
+  times SS and FF together and read +11.0 ps there, since the port budgets
+  refer to the mean clock arrival of all loaded corners; sign-off times FF
+  alone. The fix is to judge the ECO's port hold at FF alone.
+- `clk` skew is 59.0 ps by sign-off against the aim of 40 ps, missed in
+  three builds (runs 22, 27 and 28). The ECO's SLVT trunk buffer, which
+  cured the one clock pin over the slew limit, left its register 33 ps
+  ahead of the mean.
+- The SRAM model is typical only, so paths through the SRAMs, their power
+  and the IR drop are estimates; the SRAMs are black boxes in DRC and LVS;
+  DRC covers sign-off's sample of windows; mutant survivors 20 and 99 have
+  no test.
 
 ## Layout of the repository
 
@@ -119,24 +148,22 @@ line 175, `bpd_ring_node.v` line 147) have no test.
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, workload generator and scheduler |
 | `tests/` | model tests, generated vectors (`tests/cases/`) and inputs of the own checks |
-| `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the ECO |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `views/` | release 1.1's LEF and Liberty (`func` and `shift`, SS and FF) for the top, written by `make views` |
-| `eco/` | release 1.2: RTL, model and testbench patches, the patched copy's script and the ECO stages |
-| `views_eco1/` | release 1.2's LEF and Liberty, written from the ECO database by the same view script |
+| `constraints/` | SDC of the modes `func` and `shift`, with the `clk` period from `CLK_PERIOD_PS` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | the project's own checks and reports |
+| `signoff/` | sign-off configurations of both grades, the locked limits |
+| `views/` | release 2.0's LEF and Liberty (`func` and `shift`, SS and FF) for the top, written by `make views` |
+| `views_eco1/` | release 1.2's LEF and Liberty; its LEF gives the pin places that the flow keeps |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and
-Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Xvfb and
-the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and GNU patch
-and rsync for the release 1.2 copy (`scripts/install_deps.sh` installs them
-when missing). Only SIGNOFF PASS from `signoff run signoff/konini_bpd.toml`
-(release 1.1) and from `signoff run signoff/konini_bpd_eco1.toml` in
-`build/eco1` (release 1.2) is signed off.
+Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, SymbiYosys,
+KLayout, Xvfb and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME` (`scripts/install_deps.sh` installs what is missing). Only
+SIGNOFF PASS from `signoff run signoff/konini_bpd.toml` (1.0 GHz) and from
+`signoff run signoff/konini_bpd_1g1.toml` (1.1 GHz) is signed off.
 
 ## Tests
 
@@ -145,47 +172,40 @@ The test command is:
     make ci
 
 It runs the model tests, `signoff run signoff/konini_bpd.toml --only
-lock,design,bench,coverage,mutants`, then makes the release 1.2 copy
-(`make eco1-copy`, which fails if a patch does not apply), runs the model
-tests there and `signoff run signoff/konini_bpd_eco1.toml --only
-lock,design,bench` in it (`make eco1-ci`), then the four-state Icarus run and the
-LANES = 5 check with their failure cases, the mutant proof
-`tests/cases/proofs/output_shift.sby` with its failing task, the flow through
-placement with its
-checks, the floorplan check and its failure case, and `signoff run --early`
-on the placed database.
+lock,design,bench,coverage,mutants` and `signoff run
+signoff/konini_bpd_1g1.toml --only lock,design,bench`, the bench's resets and
+workload tests once more at 0.909 ns with a refused test as the failure
+case, the four-state Icarus run and the LANES = 5 check with their failure
+cases, the mutant proof `tests/cases/proofs/output_shift.sby`, the proof of
+the port gates' reset copies and the reset synchronizer's equivalence with
+release 1.2's, each with its failing case, the flow through placement with
+its checks, the floorplan check and its failure case, and `signoff run
+--early` of both configurations on the placed database. It took about 21
+minutes on this machine.
 
 ## Full build and sign-off
 
     make signoff
 
-rebuilds the block from a clean checkout: synthesis, floorplan, scan, power
-grid, placement, clock tree, global and detailed routing, the flavour-swap
-ECO, fill and GDS (`build/flow/6_final.*`), then the hand-off views in
-`build/flow/views/` (LEF with the M7 channels free, Liberty at SS and at FF
-each from its own session, the same for the `shift` mode, netlist, SPEF,
-SDC). It then runs `signoff run
-signoff/konini_bpd.toml --record` and the project's own checks
+rebuilds the block from a clean checkout at 909 ps: synthesis, floorplan
+with the pins of release 1.2, scan, power grid, placement, clock tree,
+global and detailed routing, the flavour-swap ECO, fill and GDS
+(`build/flow/6_final.*`), then the hand-off views in `build/flow/views/`
+(LEF with the M7 channels free, Liberty at SS and at FF each from its own
+session, the same for the `shift` mode, netlist, SPEF, SDC). It then runs
+`signoff run signoff/konini_bpd.toml --record`, `signoff run
+signoff/konini_bpd_1g1.toml --record` and the project's own checks
 (`scripts/final_checks.sh`: scan shift through every chain, the four-state
 run on the final netlist, the Vt mix, the floorplan targets, the M7
-channels, the three mutant proofs and the IR drop maps, each with its failure
-case). This is release 1.1.
+channels, the PIN sections against release 1.2's LEF, the mutant proofs and
+the reset copies' proof, and the IR drop maps of both grades, each with its
+failure case). Any part failing fails the target. The release 2.0 build took 54 minutes of flow stages (run 28), and each sign-off about 15 minutes.
 
-It then builds release 1.2 (`make eco1-signoff`, eco/eco1.mk): the copy
-`build/eco1` with the patches applied, its netlist from the base's synthesis
-script, the ECO stages on `build/flow/6_final.odb` (insert and place, route,
-the base's finish stage, an extraction session and a timing session a
-corner), the views in `build/eco1/build/eco/views/`, then, in the copy,
-`signoff run signoff/konini_bpd_eco1.toml --record` and the own checks of
-the ECO layout (`eco/eco1_checks.sh`). Any part failing fails the target.
-The release 1.2 build took 55 minutes of base flow stages, 37 of ECO
-stages, and sign-off and the own checks of both (run 19).
-Open items stand in `signoff/pending`.
+    make record
 
-    make -C build/eco1 eco1-record
-
-then writes the worst setup and hold paths of both layouts and the picture
-zoomed on the ECO's cells into `build/eco1/build/eco/record/`.
+then writes the setup endpoints by path class, the worst setup and hold
+paths by mode and corner, the core reset's paths to the output valids at
+909 and 1,000 ps, and the port registers' clocks into `build/record/`.
 
 The constraints set no slew limit on clock paths, so there is no own clock
 slew check; sign-off judges clock slews against Liberty.
