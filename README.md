@@ -29,8 +29,9 @@ threads, and the clone was moved to each commit that changed a stage before
 that stage ran, so its layout is the one that commit f56c0f3 builds. The
 views were committed (08cf0df), and `make signoff` in the same clone, from
 the stage stamps, signed off both configurations and ran the own checks
-(all 21 passed). After the run table of sign-off was committed (91356b7), `signoff run
---release` ran for both configurations in the clone:
+(all 21 passed). After the run table of sign-off was committed (91356b7),
+`signoff run --release` ran for both configurations in the clone. The
+verdicts of `make signoff` and then of the two release runs were:
 
     SIGNOFF PASS konini_bpd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
     SIGNOFF PASS konini_bpd_1g1: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
