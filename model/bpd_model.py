@@ -395,7 +395,7 @@ class Registers:
     def reset(self):
         self.enabled = False
         self.iterations = 16
-        self.records = 256
+        self.records = min(256, 1024 // self.lanes)
         self.primed = False
         self.step_busy = False
         self.window_pending = False

@@ -189,7 +189,7 @@ module bpd_config #(
       cfg_enable      <= 1'b0;
       cfg_enable_rise <= 1'b0;
       cfg_iterations  <= 5'd16;
-      cfg_records     <= 9'd256;
+      cfg_records     <= RECORDS_MAX[8:0];
     end else begin
       cfg_enable_rise <= enable_set;
       if (xfer_valid & is_write & hit_control) begin

@@ -60,7 +60,7 @@ module bpd_sequencer #(
   reg         first_q;
   reg  [4:0]  remaining_q;
   reg         primed_q;
-  reg  [1:0]  busy_q;
+  reg  [2:0]  busy_q;
   reg  [15:0] iteration_count_q;
   reg         conflict_q;
   reg         backpressure_q;
@@ -305,13 +305,15 @@ module bpd_sequencer #(
     end
   end
 
-  // A step stays busy until its last beat leaves, which may be after the
-  // next step has started.
+  // A step stays busy until its last beat leaves, which may be after later
+  // steps have started. Each outstanding step but the two newest has a beat
+  // in the skid buffer, which holds three beats (four at LANES = 5), so at
+  // most six steps are outstanding and the count has three bits.
   always @(posedge clk) begin
     if (!core_rst_n || !cfg_enable) begin
-      busy_q <= 2'd0;
+      busy_q <= 3'd0;
     end else begin
-      busy_q <= busy_q + {1'b0, window_take_q} - {1'b0, step_done};
+      busy_q <= busy_q + {2'b00, window_take_q} - {2'b00, step_done};
     end
   end
 
@@ -329,7 +331,7 @@ module bpd_sequencer #(
   end
 
   assign st_primed             = primed_q;
-  assign st_step_busy          = (busy_q != 2'd0);
+  assign st_step_busy          = (busy_q != 3'd0);
   assign ev_conflict_stall     = conflict_q;
   assign ev_backpressure_stall = backpressure_q & ~conflict_q;
   assign ev_iteration          = first_read & ~prime_q & ~first_q;

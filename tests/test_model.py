@@ -414,6 +414,14 @@ def test_ident_revision():
     assert model.Registers(5).read(model.ADDRESS_IDENT) == (True, 0x4B15)
 
 
+def test_records_reset_value_is_largest_in_range():
+    assert model.Registers(4).read(model.ADDRESS_RECORDS) == (True, 256)
+    assert model.Registers(5).read(model.ADDRESS_RECORDS) == (True, 204)
+    registers = model.Registers(5)
+    registers.reset()
+    assert registers.records * registers.lanes <= 1024
+
+
 def test_alias_read_returns_and_clears():
     for address, name in COUNTERS:
         registers = model.Registers(4)
