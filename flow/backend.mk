@@ -29,7 +29,7 @@ route: grt
 # The ECO repairs what the extracted routed block still misses, and passes
 # the database on unchanged when nothing does
 eco: route
-	$(call stage,5_3_eco,$(FLOW)/5_2_route.odb flow/eco.tcl flow/eco_rounds.sh $(BACKEND),flow/eco_rounds.sh)
+	$(call stage,5_3_eco,$(FLOW)/5_2_route.odb flow/eco.tcl flow/eco_check.tcl flow/eco_rounds.sh $(BACKEND),flow/eco_rounds.sh)
 
 finish: eco
 	$(call stage,6_final,$(FLOW)/5_3_eco.odb $(FINISHING),$(OPENROAD) flow/finish.tcl)

@@ -13,9 +13,11 @@
 #          or through a delay cell that is already RVT, has no such cell
 #          left, so the launching flop itself becomes RVT where every path
 #          from it has setup to spare.
-# Clock gates keep their flavour, and a register changes only as such a
-# launching flop, so no capture time moves. With nothing to repair the routed
-# database passes on unchanged.
+#   slew   drivers of pins near the slew limit, and of clock pins near the
+#          clock slew limit, become SLVT. Clock gates and clock buffers are
+#          among them, and their registers are then clocked earlier.
+# The hold endpoints come from flow/eco_check.tcl, which times FF alone.
+# With nothing to repair the routed database passes on unchanged.
 #
 # OpenSTA cannot expand a path again once a cell on it has been replaced, so
 # each session makes one round of swaps from one timing run, and
@@ -68,17 +70,12 @@ report_flavours eco_round_$round
 # =============================================================================
 # Settings
 # =============================================================================
-# Margins in ps over the extracted timing of this session. They are the
-# release gate of the specification (section 11), setup +27.1 and hold +10.6,
-# plus the offset between this session and sign-off on release 1.0's layout:
-# this session read setup 1.9 ps above sign-off and hold 0.6 ps below it. An
-# endpoint under the design margins (+20 and +10) that no swap mends fails
-# the stage. The SLVT share stays well under the 25% limit of the
-# specification.
+# Setup margin in ps over the extracted timing of this session: the release
+# gate of the specification (section 11), +27.1, plus the offset between
+# this session and sign-off on release 1.0's layout, where this session read
+# setup 1.9 ps above sign-off. The hold margin is in flow/eco_check.tcl. The
+# SLVT share stays well under the 25% limit of the specification.
 set setup_margin        30.0
-set hold_margin         11.0
-set setup_design_margin 20.0
-set hold_design_margin  10.0
 set hold_setup_spare    40.0
 set slvt_ceiling        0.15
 
@@ -229,15 +226,9 @@ puts "ECO: [llength $clock_drivers] drivers of clock pins over $clock_slew_limit
 # =============================================================================
 # A search drops the paths of the one before it, so each set is read out
 # before the next is searched.
-set under_design 0
 set setup_paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
   -slack_max $setup_margin]
 set setup_count [llength $setup_paths]
-foreach path $setup_paths {
-  if {[get_property $path slack] < $setup_design_margin} {
-    incr under_design
-  }
-}
 
 # Setup: every LVT cell of a failing path becomes SLVT, while the SLVT share
 # stays under its ceiling
@@ -260,18 +251,17 @@ unset setup_paths
 # Hold: the LVT cell nearest the end of a failing path that has setup slack
 # to spare becomes RVT. The path is followed back from its endpoint through
 # the input with the least hold slack, since OpenSTA can crash expanding a
-# hold path that starts at a port timed from a reference pin.
-set hold_paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-  -slack_max $hold_margin]
-set hold_count [llength $hold_paths]
+# hold path that starts at a port timed from a reference pin. The endpoints
+# are those that flow/eco_check.tcl found at FF before this round.
 set hold_ends {}
-foreach path $hold_paths {
-  lappend hold_ends [get_full_name [get_property $path endpoint]]
-  if {[get_property $path slack] < $hold_design_margin} {
-    incr under_design
+set file [open $::env(ECO_HOLD_ENDS)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^[-0-9.]+ (\S+)$} $line -> end]} {
+    lappend hold_ends $end
   }
 }
-unset hold_paths
+close $file
+set hold_count [llength $hold_ends]
 
 # Slack properties come in the constraints' unit, ps
 proc setup_spare {inst} {
@@ -351,7 +341,6 @@ if {$setup_count + $hold_count + $slew_swaps + $clock_swaps == 0} {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/eco_hold.rpt
 } elseif {$setup_swaps + $hold_swaps + $slew_swaps + $clock_swaps == 0} {
   puts "ECO: stuck, no cell left to swap on the endpoints within margin"
-  puts "ECO: $under_design endpoints under the design margins"
 }
 lassign [cell_count] total slvt
 puts [format "ECO: %d cells to SLVT for setup, %d for slew, %d for clock slew, %d cells to RVT; SLVT share %.2f%%" \
