@@ -349,7 +349,9 @@ A start from power-up runs as follows.
    disabled.
 4. Load the hyperedge store and the ``ITERATIONS`` and ``RECORDS`` registers
    of each copy through the ring while it is disabled, then write
-   ``CONTROL.ENABLE = 1``.
+   ``CONTROL.ENABLE = 1``. Hold ``syn_valid`` low from sending the
+   ``ENABLE`` write until its response returns. The first round accepted
+   after that is round 0.
 
 The constraints bound the path from each reset port to its synchronizer to
 one core period (1.0 ns) in func mode. In shift mode the synchronizers are
@@ -578,7 +580,8 @@ All ``clk`` port groups  255.3 ps     56.8 ps      160.4 ps      27.7 ps
 The widest ``clk`` spread comes from the scan chain ends: the earliest port
 register is ``g_lane[0].u_store.write_address_q[0]`` (222.1 ps at SS), which
 the tree builder hung on a trunk net. Sign-off's port skew, which it judges
-against 50 ps, is given in the release notes, section 8.3.
+against 5% of the period (50 ps at 1.0 GHz, 45.5 ps at 1.1 GHz), is given
+in the release notes, section 8.3.
 
 The core reset reaches ``syn_ready`` and ``wt_valid`` from its own copies
 of the synchronizer's last stage. Their clock-to-output arcs at SS and

@@ -162,7 +162,8 @@ reset is dropped whole and the next one is taken.
 ------------------------
 
 An engine serves a request when the packet has ended, through the bridge to
-the core clock domain. The core handles each transfer that reaches it exactly
+the core clock domain. A packet ends at the first ``ring_clk`` edge at which
+``ring_in_valid`` is low after it. The core handles each transfer that reaches it exactly
 once, in a single ``clk`` cycle called the serving cycle (``xfer_valid`` high
 at the core half of the bridge). In that cycle it decides the outcome and
 takes the read data from the register's value, and a write or a
@@ -174,7 +175,7 @@ carries ``ACCEPTED`` set only if all of the following hold.
 - The core acknowledges the transfer before the header leaves the engine.
 - The core accepts the request, as given in the table of section 5 and below.
 
-A refused request changes nothing in the core. The core accepts a store write
+A request that the core refuses changes nothing in the core. The core accepts a store write
 only while the engine is disabled and the lane number is below ``LANES``. It
 writes the record into both macros of the lane at the record address. It
 accepts a register read of any address in the register table and a register
@@ -187,6 +188,15 @@ after the packet ends. Two packets served by one engine are both served if the
 second ends at least 9 ``ring_clk`` cycles after the first, so store writes
 sent back to back with one idle cycle between them are all accepted. A packet
 that ends while the previous transfer is still in progress is refused.
+
+``clk`` must run at its rated period (1.0 ns, or 909 ps for the 1.1 GHz
+grade) while a request for this engine is on the ring or in transfer. At the
+rated clocks the core always acknowledges in time. A request that the core
+acknowledges late, as with ``clk`` stopped, is reported refused but may still
+be carried out when ``clk`` runs.
+
+A ring reset that takes effect at the edge that ends a packet, or earlier,
+drops the packet. One that takes effect later finds its transfer in progress.
 
 A transfer that is cut by a core reset is reported refused. A store write may
 then still have been carried out. A read of an alias may have been served as
@@ -214,7 +224,8 @@ of their alias.
      - ``CONTROL``
      - read, write
      - 0x0000
-     - [0] ``ENABLE``. Always writable. Other bits read 0
+     - [0] ``ENABLE``. Always writable. A write takes bit 0 of any value.
+       Other bits read 0
    * - 0x01
      - ``ITERATIONS``
      - read, write
@@ -223,9 +234,10 @@ of their alias.
    * - 0x02
      - ``RECORDS``
      - read, write
-     - 256
+     - 256 (204 at ``LANES = 5``)
      - [8:0] records per lane, 1 to 256, with ``RECORDS x LANES`` at most
-       1,024. Writable only while disabled
+       1,024. Writable only while disabled. The reset value is the largest
+       in range
    * - 0x03
      - ``STATUS``
      - read
@@ -252,7 +264,9 @@ of their alias.
      - read
      - 0
      - Longest iteration that is not the last of its step, in ``clk`` cycles
-       from its first record read to the first record read of the next
+       from its first record read to the first record read of the next. The
+       first record read of a step's last iteration may wait for
+       backpressure, and that wait counts in the iteration before it
    * - 0x08
      - ``BACKPRESSURE_CYCLES``
      - read
@@ -296,12 +310,17 @@ of their alias.
      - 0
      - Reads as ``BACKPRESSURE_CYCLES`` and clears it
 
+Writes to ``ITERATIONS`` and ``RECORDS`` are checked against the range on
+all 16 bits, so a write with a bit set above the field is refused.
+
 The ``STATUS`` bits mean the following. ``ENABLED`` follows ``CONTROL.ENABLE``.
 ``PRIMED`` is set when the priming pass after the latest enable has ended,
-and stays set through a disable until the next enable.
+and stays set through a disable until the next enable. A disable during the
+priming pass leaves ``PRIMED`` clear.
 ``TAG_ERROR`` and ``OVERRUN`` are sticky until the next enable or a read of
 0x13. ``STEP_BUSY`` is set from the swap that starts a step until the step's
-last beat is accepted. ``WINDOW_PENDING`` shows the intake's pending copy.
+last beat is accepted, or until the engine is disabled. ``WINDOW_PENDING``
+shows the intake's pending copy.
 
 With ``LANES = 4``, ``IDENT`` reads 0x4B14 in release 1.2 and 0x4B04 in
 release 1.1, so a host can tell whether the aliases exist.
@@ -333,8 +352,10 @@ from 0 and clears the counters and sticky bits.
 
 Writing ``ENABLE = 0`` while enabled stops the engine at once. The records in
 flight are dropped, the intake's window and pending copy are cleared, and the
-weight output is flushed, so ``wt_valid`` falls without a transfer. The store
-keeps its records. Their messages may belong to an unfinished iteration, which
+weight output is flushed. The output sees the cleared ``ENABLE`` one cycle
+after the edge that ends the serving cycle of the write. ``wt_valid`` is still
+high in that cycle, and a beat taken at the edge that ends it is flushed and
+not counted in ``STEPS``. The store keeps its records. Their messages may belong to an unfinished iteration, which
 the next priming pass overwrites. The counters keep their values.
 
 7 Resets
@@ -343,7 +364,9 @@ the next priming pass overwrites. The counters keep their values.
 Each reset port is asynchronous and active low. Its synchronizer asserts the
 reset in its domain on the second or third rising clock edge after the port
 falls, and releases it on the fourth or fifth edge after the port rises. Both
-clocks must run while a reset is asserted. The effect of each reset, and its
+clocks must run while a reset is asserted. Outside a reset, ``ring_clk`` may
+stop while no packet is in the engine and no transfer is in progress, and
+``clk`` must run as section 4.4 gives. The effect of each reset, and its
 minimum length, are listed below.
 
 =================  ==========  =================================================================
@@ -354,6 +377,8 @@ Reset              Minimum     Effect
                                ``wt_valid`` are low from the edge at which the reset takes effect
                                until it is released. The store keeps its records. The ring keeps
                                forwarding, and every request served by this engine is refused
+                               until the ring node sees the release, at most about 47 ns after
+                               ``rst_n`` rises at 1.0 GHz (section 8)
 ``ring_rst_n``     100 ns      Clears the ring node and the ring half of the bridge. Bytes in the
                                node are lost and ``ring_out_valid`` is low from the edge at which
                                the reset takes effect until it is released. The core keeps
@@ -391,8 +416,10 @@ A round arrives while the engine is disabled            Accepted and discarded
 Skipped or repeated round tag                           Round used, ``TAG_ERROR`` set, ``TAG_ERRORS`` counts
 Packet for this engine while its bridge is busy         Refused
 Packet for this engine during a core reset              Refused
-Ring reset in the middle of a packet                    That packet is dropped whole at this engine. The next
-                                                        engine drops the truncated part it received
+Ring reset in the middle of a packet, or taking         That packet is dropped whole at this engine. The next
+effect at the edge that ends it                         engine drops the truncated part it received
+Ring reset that takes effect after the edge that        The transfer is in progress and is abandoned
+ends a packet for this engine                           (section 7)
 Core reset in the middle of a step                      Step abandoned, ``wt_valid`` low, engine disabled
 ``wt_ready`` low during the last iteration              Pipeline stalls. Beats keep their order and count
 0x13 read, tag error or overrun in the serving cycle    Value read is from before the event. A sticky bit
@@ -418,8 +445,16 @@ Alias read for this engine during a core reset          Refused, and the read cl
 Alias read cut by a core reset                          Reported refused. The register is cleared by the
                                                         reset, whether or not the core served the read
 Alias read just after a core reset ends                 Refused, clearing nothing, while the ring node still
-                                                        sees the core in reset. Served as usual afterwards
-Ring reset in the middle of an alias read packet        That packet is dropped whole and nothing is cleared
+                                                        sees the core in reset. The core half signals its
+                                                        release one ``clk`` cycle after its synchronizer
+                                                        releases, through a two-flop synchronizer on
+                                                        ``ring_clk``: about 47 ns after ``rst_n`` rises at
+                                                        worst at 1.0 GHz, with one ``ring_clk`` cycle for a
+                                                        first stage that resolves late. A request whose
+                                                        packet ends at the sixth ``ring_clk`` edge after
+                                                        ``rst_n`` rises, or later, is served as usual
+Ring reset in the middle of an alias read packet, or    That packet is dropped whole and nothing is cleared
+taking effect at the edge that ends it
 Ring reset during the transfer of an alias read, or     The core serves the read and the register stays
 while its response leaves the engine                    cleared, but the value is lost. The response is
                                                         dropped, or cut short and dropped by the next engine

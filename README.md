@@ -65,7 +65,7 @@ The figures below are sign-off's, at both clocks on the one database of run
 | Workload energy | 1,823.0 nJ | 1,823.6 nJ | 1,823.1 nJ |  |
 | Static IR drop, worst rail | 1.39% | 1.40% | 1.53% | 1.8%: met |
 | clk skew | 41.7 ps | 59.0 ps | 59.0 ps | 40 ps: missed |
-| Port skew | 21.2 ps | 33.8 ps | 33.8 ps | 50 ps (limit): met |
+| Port skew | 21.2 ps | 33.8 ps | 33.8 ps | 50 ps at 1.0 GHz, 45.5 ps at 1.1 GHz (limits): met |
 | Placed cells | 51,187 | 51,240 | 51,240 | 56,300: met |
 | Wire length | 379,422 um | 396,413 um | 396,413 um |  |
 
