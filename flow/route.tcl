@@ -48,9 +48,11 @@ if {$route_step eq "global"} {
   # Repair on routed wire estimates, each class of hold endpoint to the
   # design margin plus what that class lost from here to extraction on
   # release 1.0's layout (see cts.tcl). Setup came out close to these
-  # estimates.
+  # estimates. Ports take 9 ps more: with both corners loaded, their budgets
+  # refer to a register near the mean arrival at SS and FF together, and FF
+  # hold on a port path reads that much above sign-off, which times FF alone.
   set setup_margin 30
-  set hold_margins {scan 14 data 15 port 32}
+  set hold_margins {scan 14 data 15 port 41}
 
   # Slews are repaired 15% inside the limit, since extraction read an INVx1
   # on 24 fF of wire at 326 ps where this estimate had it under 320 (run 27)
