@@ -240,9 +240,16 @@ foreach inst $gates {
     continue
   }
 
-  # The first cluster stays on the gate itself, the others get copies
+  # The first cluster stays on the gate itself, the others get copies. The
+  # clusters are not even, so one more is taken while any is over the
+  # largest gate's load.
   set count [expr {([llength $points] + $gate_clone_size - 1) / $gate_clone_size}]
-  lassign [cluster_sinks $points $count] groups centres
+  set largest [lindex $gate_masters end-1]
+  while 1 {
+    lassign [cluster_sinks $points $count] groups centres
+    if {[tcl::mathfunc::max {*}[lmap group $groups {llength $group}]] <= $largest} break
+    incr count
+  }
   set inputs {}
   foreach pin {CLK ENA SE} {
     set input [[$inst findITerm $pin] getNet]
