@@ -393,3 +393,60 @@ covers each fix; the release 2.0 record is ``runs/r21_release20.rst``.
        rounds the half period to 455 ps, so sign-off's clock probe reads
        0.910 ns there and 100 ns is 109.9 cycles. A run at 0.908 ns (110.1
        cycles) also passed.
+
+6 Release 2.1 plan
+==================
+
+Release 2.1 mends three faults of release 2.0 in one new layout of the same
+block. Each fault was reproduced before its fix, and each fix has a test that
+fails on release 2.0's sources and passes on release 2.1's. The release 2.1
+record is ``runs/r29_release21.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SB-1
+     - medium
+     - At ``LANES = 4`` with ``RECORDS = 1``, ``ITERATIONS = 2`` and
+       ``wt_ready`` held low, four steps are outstanding once four windows
+       are in: one beat on ``wt_data``, two in the skid buffer and a step
+       held in its last iteration. The two-bit count of outstanding steps in
+       ``bpd_sequencer`` wraps to 0, and ``STATUS`` reads 0x000B with
+       ``STEP_BUSY`` clear.
+     - The count has three bits. Every outstanding step but the two newest
+       has a beat in the skid buffer, which holds three beats (four at
+       ``LANES = 5``), so at most six are outstanding. The other counts of
+       outstanding work (skid occupancy, beat and group counts, the gearbox
+       remainder) stay within their widths.
+     - Bench test ``stepbusy``.
+   * - SB-2
+     - low
+     - At ``LANES = 5``, ``RECORDS`` resets to 256, outside its own range.
+       An engine enabled without a ``RECORDS`` write runs 1,280 hyperedges,
+       emits 320 beats a step, and the 10-bit base index wraps after beat
+       255.
+     - ``RECORDS`` resets to the largest value in range, 204 at
+       ``LANES = 5`` and 256 at ``LANES = 4``, in the RTL and the model. The
+       netlist at ``LANES = 4`` is unchanged by this fix.
+     - Test ``records_reset`` of the five-lane bench
+       (``scripts/run_lanes5.sh``) and the model test
+       ``test_records_reset_value_is_largest_in_range``.
+   * - SB-3
+     - medium
+     - When each of the ECO's six rounds swaps a cell, the stage ends with
+       ``ECO: misses left after 6 rounds`` and exit 0. The last round's swaps
+       are never timed, and nothing judges the design margins, so an
+       endpoint under them reaches sign-off without a report.
+     - However the rounds end, the final database is timed at SS and at FF,
+       each alone as sign-off does, and the stage fails naming every endpoint
+       under +20 ps setup at SS or +10 ps hold at FF, in both modes
+       (``flow/eco_check.tcl``). The hold endpoints of each round come from
+       the same one-corner timing at FF.
+     - ``scripts/check_eco_stage.sh`` in CI, four cases on a stand-in
+       ``openroad``, and the ECO log of run 29.
