@@ -43,7 +43,8 @@
       "+test=reenable +ring_period_ns=5",
       "+test=random +ring_period_ns=5 +seed=1",
       "+test=random +ring_period_ns=5 +seed=2",
-      "+test=stepfull +ring_period_ns=5"
+      "+test=stepfull +ring_period_ns=5",
+      "+test=stepbusy"
     ]
   },
   "spec": "doc/specification.rst",

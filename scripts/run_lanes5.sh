@@ -5,6 +5,8 @@
 # Usage: scripts/run_lanes5.sh [--expect-fail]
 # With --expect-fail the run uses a copy of case lanes5 with one bit of one
 # expected beat inverted, and passes only if the testbench rejects it.
+# Otherwise test records_reset follows case lanes5, and the script fails if
+# either run fails. LANES5_WORK moves the work folder from build/lanes5_check.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,7 +15,7 @@ if [ "${1:-}" = "--expect-fail" ]; then
   expect_fail=1
 fi
 
-work=build/lanes5_check
+work=${LANES5_WORK:-build/lanes5_check}
 mkdir -p "$work"
 
 # The kit model ORs each write into the old word, so the run-time copy
@@ -57,6 +59,21 @@ open(path, "w").write("\n".join(lines) + "\n")
 EOF
 fi
 
+# A run passes when its last BENCH line is BENCH PASS and nothing failed
+bench_result() {
+  local log=$1
+  local pattern
+  if [ "$(grep -E '^BENCH' "$log" | tail -n 1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
+    return 1
+  fi
+  for pattern in "%Error" "Assertion failed" "Segmentation"; do
+    if grep -q "$pattern" "$log"; then
+      return 1
+    fi
+  done
+  return 0
+}
+
 # Run
 start=$(date +%s)
 "$work/obj/bench" +verilator+seed+1 +test=lanes5 +seed=1 +ring_period_ns=5 +cases="$cases" +period_ns=1 \
@@ -64,16 +81,11 @@ start=$(date +%s)
 seconds=$(( $(date +%s) - start ))
 grep -E "^(BENCH|note: lanes5 done)" "$log" || true
 
-if [ "$(grep -E '^BENCH' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+if bench_result "$log"; then
   result=0
 else
   result=1
 fi
-for pattern in "%Error" "Assertion failed" "Segmentation"; do
-  if grep -q "$pattern" "$log"; then
-    result=1
-  fi
-done
 
 if [ "$expect_fail" -eq 1 ]; then
   if [ "$result" -eq 1 ] && grep -q "BENCH FAIL weight beat 37 " "$log"; then
@@ -85,7 +97,22 @@ if [ "$expect_fail" -eq 1 ]; then
 fi
 if [ "$result" -eq 0 ]; then
   echo "LANES5 PASS case lanes5 bit-exact at LANES = 5 ($seconds s)"
-  exit 0
+else
+  echo "LANES5 FAIL see $log"
 fi
-echo "LANES5 FAIL see $log"
-exit 1
+
+# RECORDS from reset
+records_log="$work/run_records_reset.log"
+start=$(date +%s)
+"$work/obj/bench" +verilator+seed+1 +test=records_reset +seed=1 +ring_period_ns=5 +period_ns=1 \
+  > "$records_log" 2>&1 || true
+seconds=$(( $(date +%s) - start ))
+grep -E "^(BENCH|note: records_reset done)" "$records_log" || true
+
+if bench_result "$records_log"; then
+  echo "LANES5 PASS test records_reset at LANES = 5 ($seconds s)"
+else
+  echo "LANES5 FAIL see $records_log"
+  result=1
+fi
+exit "$result"

@@ -6,6 +6,27 @@
 module konini_bpd_tb;
 
   `include "konini_bpd_tb_main.svh"
+  `include "konini_bpd_tb_busy.svh"
+
+  // ===========================================================================
+  // Watchdog of unlisted tests
+  // ===========================================================================
+  // run_budget_ns gives a test that it does not list 10 us, which is too short
+  // for the tests below, so their watchdog is replaced. The main sequence calls
+  // this, and its only child process at that point is the watchdog it forked.
+  // The new watchdog reads only module variables. A task argument held by the
+  // forked process would become a Verilator dynamic scope, which changes how
+  // the whole bench module is emitted and makes its C++ build much longer.
+  task automatic budget_restart(input real budget_ns);
+    disable fork;
+    watchdog_ns = budget_ns;
+    fork
+      begin
+        #(watchdog_ns - $realtime);
+        fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+      end
+    join_none
+  endtask
 
   // ===========================================================================
   // Test selection
@@ -22,6 +43,10 @@ module konini_bpd_tb;
       "reenable":     test_reenable();
       "random":       test_random();
       "stepfull":     test_stepfull();
+      "stepbusy":     begin
+        budget_restart(100_000.0);
+        test_stepbusy();
+      end
       default:        fail({"unknown test ", test_name});
     endcase
   endtask
