@@ -510,13 +510,15 @@ Liberty and LEF headers name ``build/flow/7_eco.odb``, since the base's view
 script writes the flow folder's name; the ECO's database is
 ``build/eco/7_eco.odb`` in the patched copy ``build/eco1``.
 
-13 Release 2.0
-==============
+13 Releases 2.0 and 2.1
+=======================
 
 Release 2.0 is the same block at a second speed grade of 1.1 GHz, built as
 one database and signed off at 1.0 GHz and at 1.1 GHz. It keeps release
 1.2's outline, signal pins, M7 channels and register map, so either grade
-takes the same slot.
+takes the same slot. Release 2.1 is laid out again with three faults
+mended, with the same clocks, budgets, outline and pins. Its port figures
+are those of section 13.3.
 
 13.1 Clocks and port budgets
 ----------------------------
@@ -561,38 +563,39 @@ bridge needs.
 13.3 Measured at the ports
 --------------------------
 
-The figures below are run 28's, the release build, timed with sign-off's
-extraction of the final layout (``runs/r21_release20.rst``). The mean
-``clk`` insertion at the port registers is listed with the spread of each
-group; the Liberty arcs carry the same clock.
+The figures below are run 29's, the release 2.1 build, timed with
+sign-off's extraction of the final layout (``runs/r29_release21.rst``). The
+mean ``clk`` insertion at the port registers is listed with the spread of
+each group. The Liberty arcs carry the same clock.
 
 =======================  ===========  ===========  ============  ============
 Port group               Mean at SS   Spread, SS   Mean at FF    Spread, FF
 =======================  ===========  ===========  ============  ============
-``syn_data``             257.8 ps     30.9 ps      162.8 ps      22.6 ps
-``syn_valid``            266.7 ps     3.5 ps       173.1 ps      3.8 ps
-``wt_ready``             253.7 ps     22.6 ps      158.7 ps      16.1 ps
-``wt_data``              254.7 ps     21.5 ps      159.4 ps      15.1 ps
-All ``clk`` port groups  255.3 ps     56.8 ps      160.4 ps      27.7 ps
-``ring_clk`` ports       146.4 ps     6.4 ps       96.7 ps       6.7 ps
+``syn_data``             252.9 ps     33.7 ps      158.1 ps      24.6 ps
+``syn_valid``            268.3 ps     2.0 ps       169.6 ps      2.0 ps
+``wt_ready``             248.5 ps     19.5 ps      154.4 ps      10.9 ps
+``wt_data``              248.2 ps     6.9 ps       154.4 ps      6.5 ps
+All ``clk`` port groups  250.6 ps     52.2 ps      156.2 ps      32.8 ps
+``ring_clk`` ports       154.2 ps     19.2 ps      102.1 ps      17.3 ps
 =======================  ===========  ===========  ============  ============
 
-The widest ``clk`` spread comes from the scan chain ends: the earliest port
-register is ``g_lane[0].u_store.write_address_q[0]`` (222.1 ps at SS), which
-the tree builder hung on a trunk net. Sign-off's port skew, which it judges
-against 5% of the period (50 ps at 1.0 GHz, 45.5 ps at 1.1 GHz), is given
-in the release notes, section 8.3.
+The earliest ``clk`` port register is ``g_lane[2].u_store.f2_spare_q[15]``
+(223.5 ps at SS) and the latest ``g_lane[0].u_lane.f3_record_q[14]``
+(275.7 ps). Release 2.0's mean at SS was 255.3 ps, so a top balanced to
+release 2.0's views sees the port registers clocked about 5 ps earlier.
+Sign-off's port skew, which it judges against 5% of the period (50 ps at
+1.0 GHz, 45.5 ps at 1.1 GHz), is 27.7 ps (release notes, section 9.3).
 
 The core reset reaches ``syn_ready`` and ``wt_valid`` from its own copies
 of the synchronizer's last stage. Their clock-to-output arcs at SS and
-5.76 fF are listed below beside release 1.1's and 1.2's.
+5.76 fF are listed below beside earlier releases'.
 
-=============  ===============  ===============  ===============
-Output         Release 1.1      Release 1.2      Release 2.0
-=============  ===============  ===============  ===============
-``syn_ready``  515.9, 520.7 ps  525.4, 534.6 ps  482.3, 472.7 ps
-``wt_valid``   606.5, 609.1 ps  616.7, 622.9 ps  507.8, 506.2 ps
-=============  ===============  ===============  ===============
+=============  ===============  ===============  ===============  ===============
+Output         Release 1.1      Release 1.2      Release 2.0      Release 2.1
+=============  ===============  ===============  ===============  ===============
+``syn_ready``  515.9, 520.7 ps  525.4, 534.6 ps  482.3, 472.7 ps  467.4, 455.7 ps
+``wt_valid``   606.5, 609.1 ps  616.7, 622.9 ps  507.8, 506.2 ps  472.3, 464.0 ps
+=============  ===============  ===============  ===============  ===============
 
 Each cell gives the rise and the fall delay. A top that budgeted its matcher
-inputs on release 1.1's or 1.2's arcs keeps its margin.
+inputs on an earlier release's arcs keeps its margin.

@@ -40,6 +40,9 @@ Run               Content
 ``stepfull``      ``wt_ready`` held low from the last one to three beats of a
                   step until the next step's emitting pass has been held, the
                   held beats taken on consecutive edges after the release
+``stepbusy``      ``wt_ready`` held low from the enable with up to six steps
+                  outstanding, ``STATUS.STEP_BUSY`` at rest and after the
+                  release (section 7)
 ================  ==============================================================
 
 The RTL asserts in ``bpd_edge_store`` that no macro is read and written in one
@@ -392,3 +395,59 @@ test-mode arms of the synchronizer's output selects
 (``rtl/bpd_reset_sync.v`` lines 51 and 67), which the bench never drives;
 29 of 30 and 19 of 20 mutants caught, with release 1.2's survivors 20
 (``bpd_conflict_detector.v`` line 175) and 99 (``bpd_ring_node.v`` line 147).
+
+7 Release 2.1
+=============
+
+Release 2.1 adds one test to the bench of ``design.json`` and one to the
+five-lane bench, each in a file of its own (``tb/konini_bpd_tb_busy.svh``,
+``tb/konini_bpd_tb_records.svh``) selected from the unlocked top files, and
+a check of the ECO stage's verdict. Each fails on release 2.0's sources, as
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Check
+     - What it shows
+     - Failure case
+   * - Bench ``test=stepbusy`` (sign-off ``bench``, CI)
+     - With ``wt_ready`` held low from the enable and rounds offered back to
+       back, ``STATUS`` at rest has ``STEP_BUSY`` set, for four and six
+       windows at ``RECORDS = 1`` and ``ITERATIONS = 2``, for three windows,
+       for ``RECORDS = 2`` and for ``ITERATIONS = 1``, and reads it clear
+       once every beat is taken. ``OVERRUN`` is expected exactly when a
+       round waited on ``syn_ready``.
+     - Release 2.0's ``bpd_sequencer.v`` reads 0x000B with four windows and
+       0x002B with six (expected 0x001B and 0x003B). The other three cases
+       pass on it, so they show the bit set but do not catch the fault.
+   * - Five-lane bench ``test=records_reset`` (``scripts/run_lanes5.sh``,
+       CI)
+     - ``RECORDS`` reads 204 after the resets, 205 is refused and 204
+       accepted, and an engine enabled without a ``RECORDS`` write emits
+       255 beats a step with base indices 0 to 1,016 once each and the last
+       flag on the last beat only.
+     - Release 2.0's ``bpd_config.v`` reads 256. With the register checks
+       taken out, the beat check fails alone: beat 254 carries no last flag.
+   * - Model test ``test_records_reset_value_is_largest_in_range`` (CI)
+     - The model's ``RECORDS`` reset value is 256 at four lanes and 204 at
+       five.
+     - Release 2.0's model gives 256 at five lanes.
+   * - ``scripts/check_eco_stage.sh`` (CI)
+     - ``flow/eco_rounds.sh`` run on a stand-in ``openroad``
+       (``tests/cases/eco_stage/openroad``): six rounds that each swap cells
+       and a final hold miss, a clean round with a final setup miss, and a
+       check that prints no count all fail the stage, naming the endpoint;
+       a clean round with no miss passes.
+     - Release 2.0's ``flow/eco_rounds.sh`` exits 0 in the first three
+       cases.
+
+The two bench tests build their own degree-one records, whose posteriors
+follow from the prior and the offset alone, so they check ``STATUS``, the
+register and the beat framing but not the arithmetic. ``records_reset``
+loads fillers at addresses 204 to 255, on a detector that no record uses.
+The locked ``run_budget_ns`` gives an unlisted test 10 us, so both top files
+replace the watchdog for their new test (100 us and 250 us). Coverage and
+mutants with the new test ran in sign-off's release build (section 9 of the
+release notes).
