@@ -685,3 +685,161 @@ The limitations of sections 5, 6.7 and 7.5 stand, except those below.
        port paths with FF alone loaded would have found it.
    * - Router markers of the released layout
      - Does not apply: release 2.0 is routed anew, with no ECO routing.
+
+9 Release 2.1
+=============
+
+9.1 Release
+-----------
+
+Release 2.1 is release 2.0's block built again with three faults mended
+(``doc/design_review.rst``, section 6). Its function, register map,
+``IDENT`` revision 1, latencies and cycle counts are release 2.0's, except
+that ``STATUS.STEP_BUSY`` now stays set with up to six steps outstanding and
+that ``RECORDS`` resets to 204 at ``LANES = 5``. The outline, the signal and
+supply pins, the SRAM places and the M7 channels are release 1.2's. Both
+grades are signed off from one database, as in release 2.0.
+
+Release 2.1 is run 29 (``runs/r29_release21.rst``). Its flow ran in a clean
+clone with ``build/`` linked to an empty folder and 12 threads, and the clone
+was moved to each commit that changed a stage before that stage ran, so the
+layout is the one that commit ``4a244ef`` builds. The views were committed
+(``0378bf7``). ``make signoff`` ran in the same clone at ``b61b59c``, which
+adds the bench tests, from the stage stamps. Synthesis ran again because
+``design.json`` changed, and gave the same netlist, so no other stage ran.
+Both configurations passed, but a ``signoff run --release`` started without
+a folder of its own emptied the sign-off folders during the own checks, so
+that run was stopped. After the run table of sign-off was committed
+(``af4b52d``), a second attempt ran ``make signoff`` beside both release
+runs, and the three ran out of memory. ``make signoff`` then ran alone from
+the stamps, beside ``signoff run --release`` of ``konini_bpd`` with an ``--out``
+folder of its own. The release run of ``konini_bpd_1g1`` was not run again after the memory stop, so that ``make signoff`` could end within the session's time. Its ``make signoff`` run passed. The verdict
+lines were::
+
+   SIGNOFF PASS konini_bpd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS konini_bpd_1g1: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS konini_bpd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+All 21 own checks passed (``scripts/final_checks.sh``), each with its
+failure case, and ``make signoff`` ended with ``signoff exit 0, 1.1 GHz grade
+exit 0, own checks exit 0``.
+
+9.2 What changed
+----------------
+
+- The count of outstanding steps behind ``STATUS.STEP_BUSY`` has three bits.
+  The two-bit count wrapped with four steps outstanding.
+- ``RECORDS`` resets to the largest value in range, 204 at ``LANES = 5``. The
+  netlist at ``LANES = 4`` does not change with it.
+- The ECO stage takes the hold endpoints of each round from a session that
+  loads FF alone, and times its final database at SS and at FF, each alone.
+  It fails, naming each endpoint, when one is under +20 ps of setup at SS or
+  +10 ps of hold at FF in either mode, however its rounds end.
+- The global-route hold repair takes paths from ports to 41 ps (32 ps in
+  release 2.0), since its two-corner session reads FF hold on a port path
+  about 9 ps above sign-off.
+- Clock-gate cloning takes one more cluster while any cluster is over the
+  40 registers of the largest gate. Run 29's placement gave one gate a
+  cluster of 44, on which the tree stage stopped.
+- The interface specification states the points of section 9.5.
+
+9.3 What is signed off
+----------------------
+
+The main figures are listed below beside release 2.0's, all from sign-off on
+the one database. Both configurations read the same hold slack.
+
+==========================  ====================  ====================  ====================  ====================
+Figure                      Release 2.0, 1.0 GHz  Release 2.1, 1.0 GHz  Release 2.0, 1.1 GHz  Release 2.1, 1.1 GHz
+==========================  ====================  ====================  ====================  ====================
+Setup slack, func SS        +117.2 ps             +102.0 ps             +30.5 ps              +43.5 ps
+Setup slack, func TT        +241.8 ps             +226.1 ps             +191.7 ps             +171.5 ps
+Setup slack, func FF        +309.3 ps             +291.0 ps             +259.3 ps             +236.4 ps
+Setup slack, shift SS       +818.6 ps             +819.4 ps             +727.6 ps             +728.4 ps
+Hold slack, func SS         +14.2 ps              +34.9 ps              +14.2 ps              +34.9 ps
+Hold slack, func TT         +6.3 ps               +21.6 ps              +6.3 ps               +21.6 ps
+Hold slack, func FF         +1.9 ps               +11.3 ps              +1.9 ps               +11.3 ps
+Hold slack, shift FF        +1.9 ps               +11.3 ps              +1.9 ps               +11.3 ps
+Power on the workload, TT   64.23 mW              64.24 mW              70.49 mW              70.51 mW
+Power outside the SRAMs     9.66 mW               9.68 mW               10.60 mW              10.62 mW
+Clock power                 3.81 mW               3.80 mW               4.19 mW               4.17 mW
+Workload energy             1,823.6 nJ            1,824.1 nJ            1,823.1 nJ            1,823.5 nJ
+Static IR drop, worst rail  1.40%                 1.39%                 1.53%                 1.53%
+clk skew                    59.0 ps               53.2 ps               59.0 ps               53.2 ps
+Port skew                   33.8 ps               27.7 ps               33.8 ps               27.7 ps
+Placed cells                51,240                52,251                51,240                52,251
+Wire length                 396,413 um            393,973 um            396,413 um            393,973 um
+==========================  ====================  ====================  ====================  ====================
+
+Hold at FF, +11.3 ps, meets the design margin of +10 ps again. Its worst
+path now lies inside bank 12. The port limit of the 1.1 GHz grade is
+45.5 ps (5% of 909 ps), and the port skew is 27.7 ps at both clocks. The
+core reset reaches ``syn_ready`` and ``wt_valid`` with 327.2 and 360.6 ps
+of slack at 1.0 GHz, and their Liberty arcs at SS and 5.76 fF are 467.4
+and 472.3 ps rising (release 2.0: 482.3 and 507.8 ps), so a top that
+budgeted its matcher inputs on release 2.0's arcs keeps its margin. The
+port registers' mean ``clk`` arrival at SS is 250.6 ps (release 2.0:
+255.3 ps), so a top balanced to release 2.0's views sees the block's port
+registers clocked about 5 ps earlier (``runs/r29/port_clocks_SS.txt``).
+
+9.4 Views
+---------
+
+The views are written from the one final database and committed in
+``views/``, under the ``[[rebuilt]]`` of both configurations. The sums are
+those of run 29's files (``runs/r29/sha256.txt``). The PIN sections of
+``views/konini_bpd.lef`` equal those of release 1.2's
+``views_eco1/konini_bpd.lef`` (own check ``pins_release12``).
+
+===========================  =========  ====================================================================
+View                         Committed  SHA-256 of the release build's file
+===========================  =========  ====================================================================
+``konini_bpd.lef``           yes        ``7c95b4947b05495a1ddadc8493a43df52df9233ad4f330961984b999421a8802``
+``konini_bpd_SS.lib``        yes        ``5787547622bc75b5957360c94d0b413d6c398e15d92edb4acfcd7bb2bb99c53a``
+``konini_bpd_FF.lib``        yes        ``06eb72ee67a1fd45b650e687571c1868ee8b0c0cfda194ad74ae2d0426526bcb``
+``konini_bpd_shift_SS.lib``  yes        ``a1d4f075ab6e1f1761d91a26b077a0ce4c3941b06275c4a99eb61b6773f7bf0f``
+``konini_bpd_shift_FF.lib``  yes        ``40f3bdddeac1dd5aaf939f42494662e971ef0d234b34cfad8852000305293c8c``
+``konini_bpd.v`` (netlist)   no         ``cae587fcc0aadc0364ec6d5abb57b89896161bbd4bfdae93e5486d41927f024a``
+``konini_bpd.spef``          no         ``b7c8277f0fe1d5afec93955841086999696343fde9472cd1c42cd390fe610cd2``
+``konini_bpd.sdc``           no         ``3905f7c8749f60c768326e201c515d2a7ce3b044022d2fed8ef8993208079284``
+``6_final.gds``              no         ``91460b64cbc67a648b28e715f3e8ea1be8a893783ea76c4005aaba90c6c6e298``
+===========================  =========  ====================================================================
+
+9.5 Interface statements
+------------------------
+
+The interface specification and the integration notes now state, without
+change to the design: the count of ``ITERATION_CYCLES`` under backpressure,
+the ``clk`` period that a request in flight needs and when ``ring_clk`` may
+stop, the range check of ``ITERATIONS`` and ``RECORDS`` writes on all 16
+bits and ``CONTROL``'s bit 0, ``STEP_BUSY`` and ``PRIMED`` after a disable,
+the bound on refusals after a core reset, where a packet ends against a ring
+reset, the output's last cycle after a disable, the host's wait for round 0
+after the enable, and the port-skew limit of each grade.
+
+9.6 Known limitations
+---------------------
+
+The limitations of section 8.5 stand, except those below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Limitation
+     - In release 2.1
+   * - Hold margin
+     - Closed. Hold at FF is +11.3 ps against the design margin of +10 ps.
+   * - Clock tree
+     - ``clk`` skew is 53.2 ps by sign-off against the project's aim of
+       40 ps, missed by four builds (runs 22, 27, 28 and 29).
+   * - Release run of the 1.1 GHz grade
+     - ``signoff run signoff/konini_bpd_1g1.toml --release`` has not run to
+       its end on release 2.1. ``make signoff`` signed the grade off.
+   * - ``ITERATION_CYCLES``
+     - The sequencer's 16-bit count of an iteration's length does not
+       saturate. With a bank conflict on the last group of an iteration and
+       ``wt_ready`` held low for 70,000 cycles, a probe bench run read 4,399
+       for an iteration of 69,935 cycles, where the interface specification
+       has counters saturate at 65,535 (``runs/r29_release21.rst``). Not
+       mended in this release.

@@ -276,3 +276,12 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - 0
      - 7,317
      - ``r21_release20.rst``
+   * - 29
+     - release 2.1: make views, make signoff (``konini_bpd`` and ``konini_bpd_1g1`` SIGNOFF PASS), --release of ``konini_bpd``
+     - +43.5 (909 ps), +102.0 (1.0 GHz)
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 7,389
+     - ``r29_release21.rst``
