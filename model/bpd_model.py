@@ -467,10 +467,12 @@ class Registers:
                                      clear == ADDRESS_CONFLICT_CYCLES | ALIAS_OFFSET)
         self.backpressure_cycles = count(self.backpressure_cycles, events.backpressure_stall,
                                          clear == ADDRESS_BACKPRESSURE_CYCLES | ALIAS_OFFSET)
+        # An iteration's length in cycles saturates at 65,535, like the counts.
+        length = min(events.iteration, COUNTER_MAX)
         if clear == ADDRESS_ITERATION_CYCLES | ALIAS_OFFSET:
-            self.iteration_cycles = events.iteration
-        elif events.iteration > self.iteration_cycles:
-            self.iteration_cycles = events.iteration
+            self.iteration_cycles = length
+        elif length > self.iteration_cycles:
+            self.iteration_cycles = length
         return result
 
     def read(self, address):

@@ -317,7 +317,9 @@ module bpd_sequencer #(
     end
   end
 
-  // Iteration length, from one first read to the next
+  // Iteration length, from one first read to the next. Stalls stretch it
+  // without a bound, since wt_ready may stay low for any time, so the count
+  // stops at 65,535 like the counters of bpd_config.
   assign first_read = f1_read_q & front_advance & (pass_cycle_q == 9'd0);
 
   always @(posedge clk) begin
@@ -325,7 +327,7 @@ module bpd_sequencer #(
       iteration_count_q <= 16'd0;
     end else if (first_read) begin
       iteration_count_q <= 16'd1;
-    end else if (pass_q) begin
+    end else if (pass_q & ~&iteration_count_q) begin
       iteration_count_q <= iteration_count_q + 16'd1;
     end
   end

@@ -502,6 +502,23 @@ def test_iteration_cycles_alias():
     assert registers.read(alias) == (True, 0)
 
 
+def test_iteration_cycles_saturates():
+    registers = model.Registers(4)
+    alias = model.ADDRESS_ITERATION_CYCLES | model.ALIAS_OFFSET
+    registers.clock(model.Events(iteration=9))
+    registers.clock(model.Events(iteration=69935))
+    registers.clock(model.Events(iteration=9))
+    assert registers.read(model.ADDRESS_ITERATION_CYCLES) == (True, 65535)
+    assert registers.read(alias) == (True, 65535)
+    assert registers.read(model.ADDRESS_ITERATION_CYCLES) == (True, 0)
+
+    # a length of exactly 65,536 would read 0 if it wrapped
+    registers.clock(model.Events(iteration=65536))
+    assert registers.read(model.ADDRESS_ITERATION_CYCLES) == (True, 65535)
+    registers.clock(model.Events(iteration=65535), read=alias)
+    assert registers.read(model.ADDRESS_ITERATION_CYCLES) == (True, 65535)
+
+
 def test_aliases_refuse_writes_and_stores():
     registers = model.Registers(4)
     for _ in range(3):
