@@ -44,7 +44,7 @@
       "+test=random +ring_period_ns=5 +seed=1",
       "+test=random +ring_period_ns=5 +seed=2",
       "+test=stepfull +ring_period_ns=5",
-      "+test=stepbusy"
+      "+test=stepbusy,itercycles"
     ]
   },
   "spec": "doc/specification.rst",

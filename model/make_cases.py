@@ -121,6 +121,30 @@ def covering_store(records, lanes, generator):
     return store
 
 
+# All edges of the case sit at address 0, degree 4 first and then lower
+# degrees over the remaining lanes, so a single group carries every bank
+# conflict. One bank takes 'shared' slots and the others one slot each.
+def crowded_group(degrees, shared, generator):
+    slots = sum(degrees)
+    banks = generator.sample(range(16), slots - shared + 1)
+    banks += [banks[0]] * (shared - 1)
+    generator.shuffle(banks)
+    used = set()
+    store = []
+    for degree in degrees:
+        detectors = [0] * 4
+        for slot in range(degree):
+            bank = banks.pop()
+            detector = 16 * generator.randrange(16) + bank
+            while detector in used:
+                detector = 16 * generator.randrange(16) + bank
+            used.add(detector)
+            detectors[slot] = detector
+        messages = [generator.randrange(64) for _ in range(4)]
+        store.append(encode_record(generator.randrange(64), detectors, messages, degree))
+    return store
+
+
 # -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
@@ -175,6 +199,15 @@ def make_all(root):
     rounds = [generator.randrange(1 << 24) for _ in range(round_count(3))]
     summary["iterations_one"] = write_case(root, "iterations_one", 4, 24, 1, store, tagged(rounds), 3)
 
+    # one group under a wt_ready low longer than the iteration count's range
+    for name, degrees, shared, steps, seed in (("itercycles_twice", [4, 4, 4, 4], 2, 4, 110),
+                                               ("itercycles_thrice", [4, 4, 4, 4], 3, 6, 111),
+                                               ("itercycles_lanes5", [4, 3, 3, 3, 3], 2, 4, 112)):
+        generator = random.Random(seed)
+        store = crowded_group(degrees, shared, generator)
+        rounds = [generator.randrange(1 << 24) for _ in range(round_count(steps))]
+        summary[name] = write_case(root, name, len(degrees), 1, 2, store, tagged(rounds), steps)
+
     return summary
 
 
@@ -182,10 +215,10 @@ def main():
     here = os.path.dirname(os.path.abspath(__file__))
     root = sys.argv[1] if len(sys.argv) > 1 else os.path.join(here, "..", "tests", "cases")
     summary = make_all(root)
-    print(f"{'case':<14}{'LANES':>6}{'RECORDS':>8}{'ITER':>5}{'ROUNDS':>7}{'BEATS':>6}"
+    print(f"{'case':<18}{'LANES':>6}{'RECORDS':>8}{'ITER':>5}{'ROUNDS':>7}{'BEATS':>6}"
           f"{'STEPS':>6}{'FREE':>5}")
     for name, params in summary.items():
-        print(f"{name:<14}{params[0]:>6}{params[1]:>8}{params[2]:>5}{params[3]:>7}"
+        print(f"{name:<18}{params[0]:>6}{params[1]:>8}{params[2]:>5}{params[3]:>7}"
               f"{params[4]:>6}{params[5]:>6}{params[8]:>5}")
 
 

@@ -5,8 +5,9 @@
 # Usage: scripts/run_lanes5.sh [--expect-fail]
 # With --expect-fail the run uses a copy of case lanes5 with one bit of one
 # expected beat inverted, and passes only if the testbench rejects it.
-# Otherwise test records_reset follows case lanes5, and the script fails if
-# either run fails. LANES5_WORK moves the work folder from build/lanes5_check.
+# Otherwise tests records_reset and itercycles follow case lanes5, and the
+# script fails if any run fails. LANES5_WORK moves the work folder from
+# build/lanes5_check.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -113,6 +114,21 @@ if bench_result "$records_log"; then
   echo "LANES5 PASS test records_reset at LANES = 5 ($seconds s)"
 else
   echo "LANES5 FAIL see $records_log"
+  result=1
+fi
+
+# ITERATION_CYCLES after a long wt_ready low
+itercycles_log="$work/run_itercycles.log"
+start=$(date +%s)
+"$work/obj/bench" +verilator+seed+1 +test=itercycles +seed=1 +period_ns=1 \
+  > "$itercycles_log" 2>&1 || true
+seconds=$(( $(date +%s) - start ))
+grep -E "^(BENCH|note: itercycles )" "$itercycles_log" || true
+
+if bench_result "$itercycles_log"; then
+  echo "LANES5 PASS test itercycles at LANES = 5 ($seconds s)"
+else
+  echo "LANES5 FAIL see $itercycles_log"
   result=1
 fi
 exit "$result"

@@ -9,6 +9,7 @@ module konini_bpd_lanes5_tb #(
 
   `include "konini_bpd_tb_main.svh"
   `include "konini_bpd_tb_records.svh"
+  `include "konini_bpd_tb_itercycles.svh"
 
   // ===========================================================================
   // Watchdog of unlisted tests
@@ -39,6 +40,10 @@ module konini_bpd_lanes5_tb #(
       "records_reset": begin
         budget_restart(250_000.0);
         test_records_reset();
+      end
+      "itercycles":    begin
+        budget_restart(100_000.0);
+        test_itercycles();
       end
       default:         fail({"unknown test ", test_name});
     endcase

@@ -7,6 +7,7 @@ module konini_bpd_tb;
 
   `include "konini_bpd_tb_main.svh"
   `include "konini_bpd_tb_busy.svh"
+  `include "konini_bpd_tb_itercycles.svh"
 
   // ===========================================================================
   // Watchdog of unlisted tests
@@ -31,8 +32,43 @@ module konini_bpd_tb;
   // ===========================================================================
   // Test selection
   // ===========================================================================
+  function automatic real test_budget(input string name);
+    case (name)
+      "stepbusy":   return 100_000.0;
+      "itercycles": return 200_000.0;
+      default:      return run_budget_ns(name);
+    endcase
+  endfunction
+
+  // A run may name several tests with commas between them (+test=a,b). They
+  // run in order, under the sum of their budgets, which keeps the number of
+  // bench runs within sign-off's twelve.
   task automatic run_test();
-    case (test_name)
+    string names [$];
+    int    start;
+    real   budget;
+
+    start = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        names.push_back(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+    budget = 0.0;
+    foreach (names[index]) begin
+      budget += test_budget(names[index]);
+    end
+    if (budget != run_budget_ns(test_name)) begin
+      budget_restart(budget);
+    end
+    foreach (names[index]) begin
+      run_one(names[index]);
+    end
+  endtask
+
+  task automatic run_one(input string name);
+    case (name)
       "workload":     test_workload();
       "conflicts":    test_conflicts();
       "backpressure": test_backpressure();
@@ -43,11 +79,9 @@ module konini_bpd_tb;
       "reenable":     test_reenable();
       "random":       test_random();
       "stepfull":     test_stepfull();
-      "stepbusy":     begin
-        budget_restart(100_000.0);
-        test_stepbusy();
-      end
-      default:        fail({"unknown test ", test_name});
+      "stepbusy":     test_stepbusy();
+      "itercycles":   test_itercycles();
+      default:        fail({"unknown test ", name});
     endcase
   endtask
 
