@@ -450,3 +450,37 @@ record is ``runs/r29_release21.rst``.
        the same one-corner timing at FF.
      - ``scripts/check_eco_stage.sh`` in CI, four cases on a stand-in
        ``openroad``, and the ECO log of run 29.
+
+7 Release 2.2 plan
+==================
+
+Release 2.2 mends one fault of release 2.1 in a new layout of the same block.
+The fault was reproduced before its fix, and its test fails on release 2.1's
+sources and passes on release 2.2's. The release 2.2 record is
+``runs/r32_release22.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - IC-1
+     - low
+     - At ``LANES = 4`` with ``RECORDS = 1``, ``ITERATIONS = 2``, one bank
+       taken twice by the 16 detectors of address 0 and ``wt_ready`` held low
+       for 70,000 cycles from the enable, the iteration before a step's last
+       one waits for backpressure and lasts 69,935 cycles. The 16-bit length
+       count in ``bpd_sequencer`` wraps, and ``ITERATION_CYCLES`` reads 4,399
+       where the counters saturate at 65,535.
+     - The length count stops at 65,535, in the RTL and the model. It is the
+       only count of cycles that a stall can stretch. The event counters of
+       ``bpd_config`` already saturate, the pass cycle count advances only
+       with the front of the pipeline, and the step, beat, group and tag
+       counts follow events, not cycles.
+     - Bench test ``itercycles`` at ``LANES = 4`` and in the five-lane bench
+       (``scripts/run_lanes5.sh``), and the model test
+       ``test_iteration_cycles_saturates``.

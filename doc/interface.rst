@@ -266,9 +266,7 @@ of their alias.
      - Longest iteration that is not the last of its step, in ``clk`` cycles
        from its first record read to the first record read of the next. The
        first record read of a step's last iteration may wait for
-       backpressure, and that wait counts in the iteration before it. An
-       iteration longer than 65,535 cycles is recorded modulo 65,536, a
-       known limitation (release notes, section 9.6)
+       backpressure, and that wait counts in the iteration before it
    * - 0x08
      - ``BACKPRESSURE_CYCLES``
      - read

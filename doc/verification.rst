@@ -17,33 +17,34 @@ model's ``beats.hex``, bit-exact, with a count and order check. The vectors are
 written by ``model/make_cases.py``. The runs are listed below, each a
 ``+test=`` entry of ``design.json``.
 
-================  ==============================================================
-Run               Content
-================  ==============================================================
-``workload``      four steps at one round per 1,000 cycles, ring at 100 MHz,
-                  figures ``step_cycles``, ``iteration_cycles``,
-                  ``conflict_cycles``, and the activity for power
-``conflicts``     two-, three-, four- and sixteen-way bank hits, disables during
-                  the serves (DR-3)
-``backpressure``  ``wt_ready`` low for one to three cycles at every phase, and
-                  for 2,000 cycles across a round (DR-4, DR-5)
-``resets``        each reset alone in mid-traffic, the first access after each,
-                  100 ns pulses, both together from random points (DR-6)
-``bridge``        a ring or core reset in each ring cycle of a register and a
-                  store transfer (SR-2)
-``ring``          hop counts, responses, refusals, round tags, dropped packets,
-                  a packet cut by a ring reset (SR-3)
-``limits``        ``RECORDS = 256``, ``RECORDS = 1``, ``ITERATIONS = 1`` (DR-1)
-``reenable``      disable in mid-step, raised priors, expected beats of a fresh
-                  run (SR-1)
-``random``        random records with conflicts on every slot, two seeds
-``stepfull``      ``wt_ready`` held low from the last one to three beats of a
-                  step until the next step's emitting pass has been held, the
-                  held beats taken on consecutive edges after the release
-``stepbusy``      ``wt_ready`` held low from the enable with up to six steps
-                  outstanding, ``STATUS.STEP_BUSY`` at rest and after the
-                  release (section 7)
-================  ==============================================================
+========================  ==============================================================
+Run                       Content
+========================  ==============================================================
+``workload``              four steps at one round per 1,000 cycles, ring at 100 MHz,
+                          figures ``step_cycles``, ``iteration_cycles``,
+                          ``conflict_cycles``, and the activity for power
+``conflicts``             two-, three-, four- and sixteen-way bank hits, disables during
+                          the serves (DR-3)
+``backpressure``          ``wt_ready`` low for one to three cycles at every phase, and
+                          for 2,000 cycles across a round (DR-4, DR-5)
+``resets``                each reset alone in mid-traffic, the first access after each,
+                          100 ns pulses, both together from random points (DR-6)
+``bridge``                a ring or core reset in each ring cycle of a register and a
+                          store transfer (SR-2)
+``ring``                  hop counts, responses, refusals, round tags, dropped packets,
+                          a packet cut by a ring reset (SR-3)
+``limits``                ``RECORDS = 256``, ``RECORDS = 1``, ``ITERATIONS = 1`` (DR-1)
+``reenable``              disable in mid-step, raised priors, expected beats of a fresh
+                          run (SR-1)
+``random``                random records with conflicts on every slot, two seeds
+``stepfull``              ``wt_ready`` held low from the last one to three beats of a
+                          step until the next step's emitting pass has been held, the
+                          held beats taken on consecutive edges after the release
+``stepbusy,itercycles``   ``wt_ready`` held low from the enable with up to six steps
+                          outstanding, ``STATUS.STEP_BUSY`` at rest and after the
+                          release (section 7), then ``wt_ready`` held low for 70,000
+                          cycles and ``ITERATION_CYCLES`` saturated (section 8)
+========================  ==============================================================
 
 The RTL asserts in ``bpd_edge_store`` that no macro is read and written in one
 cycle (DR-1), and Verilator evaluates the assertion in every run.
@@ -210,9 +211,11 @@ failed on that beat.
 4 Not covered
 =============
 
-Counter saturation at 65,535 is not tested, because it needs more than 65,535
-events in one run. The figures of the workload run rest on the typical-only
-SRAM model.
+Saturation at 65,535 is tested for ``ITERATION_CYCLES`` and
+``BACKPRESSURE_CYCLES`` only (section 8). ``TAG_ERRORS``, ``STEPS`` and
+``CONFLICT_CYCLES`` would need more than 65,535 events in one run. No run
+holds an iteration of exactly 65,535 or 65,536 cycles. The figures of the
+workload run rest on the typical-only SRAM model.
 
 5 Release 1.2 bench
 ===================
@@ -451,3 +454,51 @@ The locked ``run_budget_ns`` gives an unlisted test 10 us, so both top files
 replace the watchdog for their new test (100 us and 250 us). Coverage and
 mutants with the new test ran in sign-off's release build (section 9 of the
 release notes).
+
+8 Release 2.2
+=============
+
+Release 2.2 adds the test ``itercycles`` (``tb/konini_bpd_tb_itercycles.svh``)
+to the bench and to the five-lane bench, and a model test. The bench top takes
+a list of tests separated by commas, run in order under the sum of their
+watchdog budgets, so ``itercycles`` follows ``stepbusy`` in one run and
+``design.json`` keeps its twelve runs. Each check fails on release 2.1's
+sources, as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Check
+     - What it shows
+     - Failure case
+   * - Bench ``test=stepbusy,itercycles`` (sign-off ``bench``, CI)
+     - With ``RECORDS = 1``, ``ITERATIONS = 2`` and one group that takes a
+       bank twice (four windows) or three times (six windows), ``wt_ready``
+       is held low for 70,000 cycles from the enable while rounds are
+       offered back to back. The conflict stall puts the hold ahead of the
+       first read of a step's last iteration, so the iteration before it
+       lasts about 69,900 cycles. After the release every beat must equal
+       the model's, ``ITERATION_CYCLES`` must read 65,535, its alias 65,535
+       and then the register 0, and ``BACKPRESSURE_CYCLES`` must read
+       65,535.
+     - Release 2.1's ``bpd_sequencer.v`` reads 4,399 with four windows and
+       4,387 with six.
+   * - Five-lane bench ``test=itercycles`` (``scripts/run_lanes5.sh``, CI)
+     - The same hold at ``LANES = 5``, with the 16 edges of address 0 spread
+       over the five lanes and one bank taken twice.
+     - Release 2.1's ``bpd_sequencer.v`` reads 4,418.
+   * - Model test ``test_iteration_cycles_saturates`` (CI)
+     - The model records an iteration of 69,935 or 65,536 cycles as 65,535.
+     - Release 2.1's model reads 69,935.
+
+The value 65,535 is not taken from the model, which supplies the beats only.
+It rests on where the conflict stall and the hold fall in the pipeline, so a
+change there would make the test fail rather than pass unseen. A failure of
+``stepbusy`` ends the run before ``itercycles`` starts. The hold is counted
+from the edge at which the bench sees the ``ENABLE`` write answered, and
+``wt_ready`` is low from before the write. The test was run in
+``build/tb-itercycles`` with ``signoff run signoff/konini_bpd.toml --only
+design,bench,coverage,mutants``: bench 16 of 16 items, 100% of lines, 99.3%
+of branches, mutants 96.7% and 95% with the survivors 20 and 99. Gate-level
+simulation of the new run was left to the full sign-off runs of release 2.2.

@@ -121,9 +121,9 @@ def covering_store(records, lanes, generator):
     return store
 
 
-# All edges of the case sit at address 0, degree 4 first and then lower
-# degrees over the remaining lanes, so a single group carries every bank
-# conflict. One bank takes 'shared' slots and the others one slot each.
+# One record per lane at address 0, so the case is a single group. One bank
+# takes 'shared' of its slots and every other bank at most one, and no
+# detector is used twice.
 def crowded_group(degrees, shared, generator):
     slots = sum(degrees)
     banks = generator.sample(range(16), slots - shared + 1)
@@ -199,7 +199,7 @@ def make_all(root):
     rounds = [generator.randrange(1 << 24) for _ in range(round_count(3))]
     summary["iterations_one"] = write_case(root, "iterations_one", 4, 24, 1, store, tagged(rounds), 3)
 
-    # one group under a wt_ready low longer than the iteration count's range
+    # one conflicting group, for a wt_ready low past 65,535 cycles
     for name, degrees, shared, steps, seed in (("itercycles_twice", [4, 4, 4, 4], 2, 4, 110),
                                                ("itercycles_thrice", [4, 4, 4, 4], 3, 6, 111),
                                                ("itercycles_lanes5", [4, 3, 3, 3, 3], 2, 4, 112)):

@@ -5,10 +5,11 @@
   // ===========================================================================
   // itercycles
   // ===========================================================================
-  // Every case has RECORDS = 1 and ITERATIONS = 2, and its one group takes a
-  // bank more than once. The conflict stall of that group runs into cycle 0
-  // of the next pass, where backpressure holds the first read of the step's
-  // last iteration, so the wait of the hold counts in the iteration before.
+  // Each case has RECORDS = 1, ITERATIONS = 2 and one group that takes a bank
+  // more than once. Its conflict stall runs into cycle 0 of the step's last
+  // pass, where backpressure then holds the first read, and that wait counts
+  // in the iteration before. Without the conflict the held iteration would be
+  // the last of its step, which ITERATION_CYCLES leaves out.
   localparam int ITERCYCLES_HOLD = 70_000;
 
   task automatic itercycles_hold(input string name);
