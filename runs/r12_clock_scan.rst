@@ -122,7 +122,7 @@ ID  Variant                                                    Mean SS   Spread 
 3   Small gates drive their registers, large ones a leaf       304.1 ps  168.0 ps   100.5 ps
 4   3, late large gates fed earlier, one pass, 0.3 ps/um       298.5 ps  106.3 ps   76.5 ps
 5   4 at 1.2 ps/um                                             301.3 ps  111.7 ps   74.7 ps
-6   3, every gate and ungated leaf moved both ways, two passes 325.8 ps  129.4 ps   78.2 ps
+6   3, every gate and ungated leaf moved both ways, 2 passes   325.8 ps  129.4 ps   78.2 ps
 7   3, ungated registers on leaves of their own                315.8 ps  162.7 ps   93.0 ps
 8   3, large gates and the ungated root, three passes          303.5 ps  95.2 ps    55.0 ps
 9   8, with the builder's gate clusters at 8 and 30 um         305.3 ps  98.1 ps    59.7 ps
