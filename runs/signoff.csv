@@ -4,19 +4,19 @@ konini_bpd,bench_active_start_ns,120150
 konini_bpd,bench_conflict_cycles,0
 konini_bpd,bench_iteration_cycles,254
 konini_bpd,bench_step_cycles,4066
-konini_bpd,cell_area_um2,7388.93
+konini_bpd,cell_area_um2,7345.4
 konini_bpd,core_area_um2,24155.8
 konini_bpd,die_area_um2,24215.5
 konini_bpd,excepted_endpoints,488
 konini_bpd,exceptions,14
-konini_bpd,hold_slack_ns,0.011333
+konini_bpd,hold_slack_ns,0.011094
 konini_bpd,max_delays_ns,1
 konini_bpd,period_ns,1
-konini_bpd,power_mw,64.2435
-konini_bpd,setup_slack_ns,0.101968
-konini_bpd,synth_cells,45424
-konini_bpd,timed_endpoints,42760
-konini_bpd,wire_length_um,393973
+konini_bpd,power_mw,64.2991
+konini_bpd,setup_slack_ns,0.115543
+konini_bpd,synth_cells,45009
+konini_bpd,timed_endpoints,42758
+konini_bpd,wire_length_um,399570
 konini_bpd_1g1,bench_active_end_ns,148543
 konini_bpd_1g1,bench_active_start_ns,120150
 konini_bpd_1g1,bench_conflict_cycles,0
