@@ -22,19 +22,19 @@ konini_bpd_1g1,bench_active_start_ns,120150
 konini_bpd_1g1,bench_conflict_cycles,0
 konini_bpd_1g1,bench_iteration_cycles,254
 konini_bpd_1g1,bench_step_cycles,4066
-konini_bpd_1g1,cell_area_um2,7388.93
+konini_bpd_1g1,cell_area_um2,7345.4
 konini_bpd_1g1,core_area_um2,24155.8
 konini_bpd_1g1,die_area_um2,24215.5
 konini_bpd_1g1,excepted_endpoints,488
 konini_bpd_1g1,exceptions,14
-konini_bpd_1g1,hold_slack_ns,0.011333
+konini_bpd_1g1,hold_slack_ns,0.011094
 konini_bpd_1g1,max_delays_ns,0.909
 konini_bpd_1g1,period_ns,0.909
-konini_bpd_1g1,power_mw,70.511
-konini_bpd_1g1,setup_slack_ns,0.04353
-konini_bpd_1g1,synth_cells,45424
-konini_bpd_1g1,timed_endpoints,42760
-konini_bpd_1g1,wire_length_um,393973
+konini_bpd_1g1,power_mw,70.5721
+konini_bpd_1g1,setup_slack_ns,0.032623
+konini_bpd_1g1,synth_cells,45009
+konini_bpd_1g1,timed_endpoints,42758
+konini_bpd_1g1,wire_length_um,399570
 konini_bpd_eco1,bench_active_end_ns,148543
 konini_bpd_eco1,bench_active_start_ns,120150
 konini_bpd_eco1,bench_conflict_cycles,0
