@@ -285,3 +285,12 @@ ideal clocks. A dash marks a figure that the stage does not produce.
      - 0
      - 7,389
      - ``r29_release21.rst``
+   * - 32
+     - release 2.2: make views, make signoff (``konini_bpd`` and ``konini_bpd_1g1`` SIGNOFF PASS), --release of both
+     - +32.6 (909 ps), +115.5 (1.0 GHz)
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 7,345
+     - ``r32_release22.rst``
