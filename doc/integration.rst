@@ -563,39 +563,43 @@ bridge needs.
 13.3 Measured at the ports
 --------------------------
 
-The figures below are run 29's, the release 2.1 build, timed with
-sign-off's extraction of the final layout (``runs/r29_release21.rst``). The
+The figures below are run 32's, the release 2.2 build, timed with
+sign-off's extraction of the final layout (``runs/r32_release22.rst``). The
 mean ``clk`` insertion at the port registers is listed with the spread of
 each group. The Liberty arcs carry the same clock.
 
 =======================  ===========  ===========  ============  ============
 Port group               Mean at SS   Spread, SS   Mean at FF    Spread, FF
 =======================  ===========  ===========  ============  ============
-``syn_data``             252.9 ps     33.7 ps      158.1 ps      24.6 ps
-``syn_valid``            268.3 ps     2.0 ps       169.6 ps      2.0 ps
-``wt_ready``             248.5 ps     19.5 ps      154.4 ps      10.9 ps
-``wt_data``              248.2 ps     6.9 ps       154.4 ps      6.5 ps
-All ``clk`` port groups  250.6 ps     52.2 ps      156.2 ps      32.8 ps
-``ring_clk`` ports       154.2 ps     19.2 ps      102.1 ps      17.3 ps
+``syn_data``             252.2 ps     18.5 ps      157.4 ps      11.1 ps
+``syn_valid``            258.1 ps     3.4 ps       161.2 ps      3.3 ps
+``wt_ready``             248.0 ps     24.2 ps      153.8 ps      16.0 ps
+``wt_data``              247.2 ps     20.2 ps      153.7 ps      16.0 ps
+All ``clk`` port groups  250.0 ps     45.3 ps      155.5 ps      32.6 ps
+``ring_clk`` ports       143.9 ps     17.1 ps      93.6 ps       13.3 ps
 =======================  ===========  ===========  ============  ============
 
-The earliest ``clk`` port register is ``g_lane[2].u_store.f2_spare_q[15]``
-(223.5 ps at SS) and the latest ``g_lane[0].u_lane.f3_record_q[14]``
-(275.7 ps). Release 2.0's mean at SS was 255.3 ps, so a top balanced to
-release 2.0's views sees the port registers clocked about 5 ps earlier.
-Sign-off's port skew, which it judges against 5% of the period (50 ps at
-1.0 GHz, 45.5 ps at 1.1 GHz), is 27.7 ps (release notes, section 9.3).
+The earliest ``clk`` port register is ``g_lane[2].u_lane.g_slot[1].g2_c2v_sign_q``
+(230.9 ps at SS, on a scan output) and the latest
+``g_bank[9].u_bank.s1_entry_q[10]`` (276.2 ps, on a scan input). Release
+2.1's mean at SS was 250.6 ps, so a top balanced to release 2.1's views sees
+the port registers clocked within 1 ps of where they were. Sign-off's port
+skew, which it judges against 5% of the period (50 ps at 1.0 GHz, 45.5 ps at
+1.1 GHz), is 24.7 ps (release notes, section 10.3).
 
 The core reset reaches ``syn_ready`` and ``wt_valid`` from its own copies
 of the synchronizer's last stage. Their clock-to-output arcs at SS and
 5.76 fF are listed below beside earlier releases'.
 
-=============  ===============  ===============  ===============  ===============
-Output         Release 1.1      Release 1.2      Release 2.0      Release 2.1
-=============  ===============  ===============  ===============  ===============
-``syn_ready``  515.9, 520.7 ps  525.4, 534.6 ps  482.3, 472.7 ps  467.4, 455.7 ps
-``wt_valid``   606.5, 609.1 ps  616.7, 622.9 ps  507.8, 506.2 ps  472.3, 464.0 ps
-=============  ===============  ===============  ===============  ===============
+=============  ===============  ===============  ===============  ===============  ===============
+Output         Release 1.1      Release 1.2      Release 2.0      Release 2.1      Release 2.2
+=============  ===============  ===============  ===============  ===============  ===============
+``syn_ready``  515.9, 520.7 ps  525.4, 534.6 ps  482.3, 472.7 ps  467.4, 455.7 ps  442.4, 433.9 ps
+``wt_valid``   606.5, 609.1 ps  616.7, 622.9 ps  507.8, 506.2 ps  472.3, 464.0 ps  504.2, 503.3 ps
+=============  ===============  ===============  ===============  ===============  ===============
 
-Each cell gives the rise and the fall delay. A top that budgeted its matcher
-inputs on an earlier release's arcs keeps its margin.
+Each cell gives the rise and the fall delay. Release 2.2's ``wt_valid`` arc
+is 31.9 ps longer than release 2.1's and shorter than release 2.0's, so a top
+that budgeted its matcher inputs on release 2.0's or an earlier release's
+arcs keeps its margin, and one that budgeted on release 2.1's must allow the
+difference.

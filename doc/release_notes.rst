@@ -836,10 +836,131 @@ The limitations of section 8.5 stand, except those below.
    * - Release run of the 1.1 GHz grade
      - ``signoff run signoff/konini_bpd_1g1.toml --release`` has not run to
        its end on release 2.1. ``make signoff`` signed the grade off.
-   * - ``ITERATION_CYCLES``
-     - The sequencer's 16-bit count of an iteration's length does not
-       saturate. With a bank conflict on the last group of an iteration and
-       ``wt_ready`` held low for 70,000 cycles, a probe bench run read 4,399
-       for an iteration of 69,935 cycles, where the interface specification
-       has counters saturate at 65,535 (``runs/r29_release21.rst``). Not
-       mended in this release.
+
+10 Release 2.2
+==============
+
+10.1 Release
+------------
+
+Release 2.2 is release 2.1's block built again with one fault mended
+(``doc/design_review.rst``, section 7). Its function, register map,
+``IDENT`` revision 1, latencies and cycle counts are release 2.1's, except
+that ``ITERATION_CYCLES`` saturates at 65,535 where release 2.1 recorded an
+iteration longer than that modulo 65,536. The outline, the signal and supply
+pins, the SRAM places and the M7 channels are release 1.2's. Both grades are
+signed off from one database.
+
+Release 2.2 is run 32 (``runs/r32_release22.rst``). Its flow ran in a clean
+clone of ``f07cf90`` with ``build/`` linked to an empty folder and 12
+threads. The views were committed (``b7147e2``, with the bench test).
+``make signoff`` ran in the same clone at ``b7147e2`` from the stage stamps.
+Synthesis ran again because ``design.json`` changed, and gave the same
+netlist, so no other stage ran. Each configuration's release run ran at the
+commit that holds its figures in ``runs/signoff.csv`` (``94e4395`` and
+``64b87dc``), with an ``--out`` folder of its own. The verdict lines were::
+
+   SIGNOFF PASS konini_bpd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS konini_bpd_1g1: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS konini_bpd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS konini_bpd_1g1: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+All 21 own checks passed (``scripts/final_checks.sh``), each with its
+failure case, and ``make signoff`` ended with ``signoff exit 0, 1.1 GHz grade exit 0, own checks exit 0``.
+
+10.2 What changed
+-----------------
+
+- The sequencer's count of an iteration's length stops at 65,535, so
+  ``ITERATION_CYCLES`` saturates like the other counters. The model clamps
+  an iteration's length the same way.
+- The bench has the test ``itercycles``, at four lanes in the run
+  ``test=stepbusy,itercycles`` and at five lanes in
+  ``scripts/run_lanes5.sh``. The bench top takes a list of tests separated
+  by commas.
+
+10.3 What is signed off
+-----------------------
+
+The main figures are listed below beside release 2.1's, all from sign-off on
+the one database. Both configurations read the same hold slack.
+
+==========================  ====================  ====================  ====================  ====================
+Figure                      Release 2.1, 1.0 GHz  Release 2.2, 1.0 GHz  Release 2.1, 1.1 GHz  Release 2.2, 1.1 GHz
+==========================  ====================  ====================  ====================  ====================
+Setup slack, func SS        +102.0 ps             +115.5 ps             +43.5 ps              +32.6 ps
+Setup slack, func TT        +226.1 ps             +235.7 ps             +171.5 ps             +181.1 ps
+Setup slack, func FF        +291.0 ps             +301.3 ps             +236.4 ps             +246.7 ps
+Setup slack, shift SS       +819.4 ps             +770.9 ps             +728.4 ps             +679.9 ps
+Hold slack, func SS         +34.9 ps              +34.8 ps              +34.9 ps              +34.8 ps
+Hold slack, func TT         +21.6 ps              +21.4 ps              +21.6 ps              +21.4 ps
+Hold slack, func FF         +11.3 ps              +11.1 ps              +11.3 ps              +11.1 ps
+Hold slack, shift FF        +11.3 ps              +11.1 ps              +11.3 ps              +11.1 ps
+Power on the workload, TT   64.24 mW              64.30 mW              70.51 mW              70.57 mW
+Power outside the SRAMs     9.68 mW               9.73 mW               10.62 mW              10.68 mW
+Clock power                 3.80 mW               3.86 mW               4.17 mW               4.24 mW
+Workload energy             1,824.1 nJ            1,825.6 nJ            1,823.5 nJ            1,825.1 nJ
+Static IR drop, worst rail  1.39%                 1.39%                 1.53%                 1.53%
+clk skew                    53.2 ps               45.6 ps               53.2 ps               45.6 ps
+Port skew                   27.7 ps               24.7 ps               27.7 ps               24.7 ps
+Placed cells                52,251                51,507                52,251                51,507
+Wire length                 393,973 um            399,570 um            393,973 um            399,570 um
+==========================  ====================  ====================  ====================  ====================
+
+Hold at FF, +11.1 ps, meets the design margin of +10 ps. Its worst path is
+a scan path inside the scatter crossbar, from ``c2_index_q[55]`` to the scan
+input of ``c2_message_q[30]`` (``runs/r32/worst_paths_909_func_FF.txt``).
+The worst setup path at 909 ps runs from ``syn_valid`` to a copy of the
+intake's pending gate (``u_intake.u_pending_gate.u_icg_clone10/ENA``), as in
+release 2.1. The port limit of the 1.1 GHz grade is 45.5 ps (5% of
+909 ps), and the port skew is 24.7 ps at both clocks. The core reset reaches
+``syn_ready`` and ``wt_valid`` with 325.8 and 312.1 ps of slack at 1.0 GHz
+(``runs/r32/reset_paths_1000.txt``). Their Liberty arcs at SS and 5.76 fF
+are 442.4 and 504.2 ps rising (release 2.1: 467.4 and 472.3 ps), so a top
+that budgeted its matcher inputs on release 2.1's ``wt_valid`` arc loses
+31.9 ps there, while one that budgeted on release 2.0's (507.8 ps) keeps its
+margin (``runs/r32/output_arcs.txt``). The port registers' mean ``clk``
+arrival at SS is 250.0 ps (release 2.1: 250.6 ps,
+``runs/r32/port_clocks_SS.txt``).
+
+10.4 Views
+----------
+
+The views are written from the one final database and committed in
+``views/``, under the ``[[rebuilt]]`` of both configurations. The sums are
+those of run 32's files (``runs/r32/sha256.txt``). The PIN sections of
+``views/konini_bpd.lef`` equal those of release 1.2's
+``views_eco1/konini_bpd.lef`` (own check ``pins_release12``).
+
+===========================  =========  ====================================================================
+View                         Committed  SHA-256 of the release build's file
+===========================  =========  ====================================================================
+``konini_bpd.lef``           yes        ``f12e2f686e8774778fba67e18472b94cd142831587c6e00832baad9a9a931671``
+``konini_bpd_SS.lib``        yes        ``5692a06dabd77518b1490100b0b3134b96ed5311af14fedb4eda810a52133f58``
+``konini_bpd_FF.lib``        yes        ``e24989fce9a59ac4168187795650fa960697e0f62994c980344204e49fcc7dbb``
+``konini_bpd_shift_SS.lib``  yes        ``7369bdaf4e323d08ffc6d5346f89a098ed9aab807d112a730ee68d87514e2de5``
+``konini_bpd_shift_FF.lib``  yes        ``938b5366885633e66526f450c011b66c58abc3649954497d83e6a0364ab3a959``
+``konini_bpd.v`` (netlist)   no         ``bbd6068349f0c5ea2acd4f2aa4b888b4ef57c5806244949b94542b8e43a0c5ce``
+``konini_bpd.spef``          no         ``7686dfc8e89973dc69ee317a8b439150d94abbebd3e068c1934ea84215e64fe4``
+``konini_bpd.sdc``           no         ``241bc1dad5ef98f3fb1f53716bb34c76dbc3c95faf58e5a8f19fe5c6dbc29e0b``
+``6_final.gds``              no         ``a9972ad82ea79967b8f1895efe88b9b75854d09112fc1451c6e24b1237132865``
+===========================  =========  ====================================================================
+
+10.5 Known limitations
+----------------------
+
+The limitations of section 8.5 stand, except those below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Limitation
+     - In release 2.2
+   * - Hold margin
+     - Closed. Hold at FF is +11.1 ps against the design margin of +10 ps.
+   * - Clock tree
+     - ``clk`` skew is 45.6 ps by sign-off against the project's aim of
+       40 ps, missed by five builds (runs 22, 27, 28, 29 and 32).
+   * - Release runs
+     - Closed. ``signoff run --release`` passed for both configurations.

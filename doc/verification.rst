@@ -500,5 +500,7 @@ from the edge at which the bench sees the ``ENABLE`` write answered, and
 ``wt_ready`` is low from before the write. The test was run in
 ``build/tb-itercycles`` with ``signoff run signoff/konini_bpd.toml --only
 design,bench,coverage,mutants``: bench 16 of 16 items, 100% of lines, 99.3%
-of branches, mutants 96.7% and 95% with the survivors 20 and 99. Gate-level
-simulation of the new run was left to the full sign-off runs of release 2.2.
+of branches, mutants 96.7% and 95% with the survivors 20 and 99. In the
+sign-off runs of release 2.2 (``runs/r32_release22.rst``) the run
+``test=stepbusy,itercycles`` also passed on the synthesis and the final
+netlists from each of four register start states (sign-off ``gatesim``).

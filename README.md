@@ -9,75 +9,68 @@ lanes and eight 256x64 SRAMs, in two speed grades from one layout: 1.0 GHz
 and 1.1 GHz at SS, 0.63 V, 100 C. The controller places eight copies on a
 shared configuration ring.
 
-![Layout of release 2.1 (run 29, the release build): placed cells, M4 to M7 signal wiring and the eight SRAMs](runs/r29/layout_run29.png)
+![Layout of release 2.2 (run 32, the release build): placed cells, M4 to M7 signal wiring and the eight SRAMs](runs/r32/layout_run32.png)
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is release 2.0's block built again with three faults mended
-(doc/design_review.rst, section 6): `STATUS.STEP_BUSY` stays set with up
-to six steps outstanding, `RECORDS` resets to the largest value in its range
-(204 at `LANES = 5`), and the flow's ECO stage fails, naming the endpoints,
-whenever its final database has an endpoint under the design margins, timed
-with one corner loaded as sign-off does. One database is signed off twice:
-`signoff/konini_bpd.toml` at 1.0 GHz and `signoff/konini_bpd_1g1.toml` at
-1.1 GHz (909 ps), against the limits of doc/specification.rst, sections 9
-and 13. The outline, pins, SRAM places and M7 channels are release 1.2's,
-so either grade takes the same slot.
+Release 2.2 is release 2.1's block built again with one fault mended
+(doc/design_review.rst, section 7): `ITERATION_CYCLES` saturates at 65,535,
+as the interface specification has every counter do, when a long `wt_ready`
+low stretches an iteration past that length. One database is signed off
+twice: `signoff/konini_bpd.toml` at 1.0 GHz and `signoff/konini_bpd_1g1.toml`
+at 1.1 GHz (909 ps), against the limits of doc/specification.rst, sections 9
+and 13. The outline, pins, SRAM places and M7 channels are release 1.2's, so
+either grade takes the same slot.
 
-Release 2.1 is run 29 (runs/r29_release21.rst). Its flow ran in a clean
-clone with `build/` linked to an empty folder under `/var/cache` and 12
-threads, and the clone was moved to each commit that changed a stage before
-that stage ran, so its layout is the one that commit 4a244ef builds. The
-views were committed (0378bf7). `make signoff` then ran in the same clone at
-b61b59c, which adds the bench tests, from the stage stamps: synthesis ran
-again because `design.json` changed, gave the same netlist, and no other
-stage ran. Both configurations passed, but a `signoff run --release` started
-without a folder of its own emptied the sign-off folders during the own
-checks, so that run was stopped. After the run table of sign-off was
-committed (af4b52d), a second attempt ran `make signoff` beside both release
-runs, and the three ran out of memory. `make signoff` then ran alone from
-the stamps, beside `signoff run --release` of `konini_bpd` with an `--out` folder of its
-own. The release run of `konini_bpd_1g1` was not run again after the memory stop, so that `make signoff` could end within the session's time; its `make signoff` run passed. The verdicts were:
+Release 2.2 is run 32 (runs/r32_release22.rst), laid out from synthesis in a
+clean clone of f07cf90 with `build/` linked to an empty folder under
+`/var/cache` and 12 threads. `make signoff` ran in that clone at b7147e2,
+which adds the bench test and the views, from the stage stamps, and each
+configuration's `signoff run --release` ran at the commit that holds its
+figures in `runs/signoff.csv` (94e4395 and 64b87dc), each with an `--out`
+folder of its own. The verdicts were:
 
     SIGNOFF PASS konini_bpd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
     SIGNOFF PASS konini_bpd_1g1: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
     SIGNOFF PASS konini_bpd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS konini_bpd_1g1: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-The release notes are doc/release_notes.rst, section 9, with the SHA-256 of
+The release notes are doc/release_notes.rst, section 10, with the SHA-256 of
 each view.
 
 The figures below are sign-off's, at both clocks on the one database of run
-29, beside release 2.0's (run 28).
+32, beside release 2.1's (run 29).
 
-| Figure | Release 2.0, 1.0 GHz | Release 2.1, 1.0 GHz | Release 2.0, 1.1 GHz | Release 2.1, 1.1 GHz | Aim |
+| Figure | Release 2.1, 1.0 GHz | Release 2.2, 1.0 GHz | Release 2.1, 1.1 GHz | Release 2.2, 1.1 GHz | Aim |
 |---|---|---|---|---|---|
-| Setup slack, func SS | +117.2 ps | +102.0 ps | +30.5 ps | +43.5 ps | +20 ps: met |
-| Setup slack, func TT | +241.8 ps | +226.1 ps | +191.7 ps | +171.5 ps |  |
-| Setup slack, func FF | +309.3 ps | +291.0 ps | +259.3 ps | +236.4 ps |  |
-| Setup slack, shift SS | +818.6 ps | +819.4 ps | +727.6 ps | +728.4 ps | +20 ps: met |
-| Setup slack, shift TT | +874.9 ps | +875.4 ps | +783.9 ps | +784.4 ps |  |
-| Setup slack, shift FF | +905.3 ps | +905.8 ps | +814.3 ps | +814.8 ps |  |
-| Hold slack, func SS | +14.2 ps | +34.9 ps | +14.2 ps | +34.9 ps |  |
-| Hold slack, func TT | +6.3 ps | +21.6 ps | +6.3 ps | +21.6 ps |  |
-| Hold slack, func FF | +1.9 ps | +11.3 ps | +1.9 ps | +11.3 ps | +10 ps: met |
-| Hold slack, shift SS | +14.2 ps | +34.9 ps | +14.2 ps | +34.9 ps |  |
-| Hold slack, shift TT | +6.3 ps | +21.6 ps | +6.3 ps | +21.6 ps |  |
-| Hold slack, shift FF | +1.9 ps | +11.3 ps | +1.9 ps | +11.3 ps | +10 ps: met |
-| Power on the workload, TT | 64.23 mW | 64.24 mW | 70.49 mW | 70.51 mW |  |
+| Setup slack, func SS | +102.0 ps | +115.5 ps | +43.5 ps | +32.6 ps | +20 ps: met |
+| Setup slack, func TT | +226.1 ps | +235.7 ps | +171.5 ps | +181.1 ps |  |
+| Setup slack, func FF | +291.0 ps | +301.3 ps | +236.4 ps | +246.7 ps |  |
+| Setup slack, shift SS | +819.4 ps | +770.9 ps | +728.4 ps | +679.9 ps | +20 ps: met |
+| Setup slack, shift TT | +875.4 ps | +844.3 ps | +784.4 ps | +753.3 ps |  |
+| Setup slack, shift FF | +905.8 ps | +884.3 ps | +814.8 ps | +793.3 ps |  |
+| Hold slack, func SS | +34.9 ps | +34.8 ps | +34.9 ps | +34.8 ps |  |
+| Hold slack, func TT | +21.6 ps | +21.4 ps | +21.6 ps | +21.4 ps |  |
+| Hold slack, func FF | +11.3 ps | +11.1 ps | +11.3 ps | +11.1 ps | +10 ps: met |
+| Hold slack, shift SS | +34.9 ps | +34.8 ps | +34.9 ps | +34.8 ps |  |
+| Hold slack, shift TT | +21.6 ps | +21.4 ps | +21.6 ps | +21.4 ps |  |
+| Hold slack, shift FF | +11.3 ps | +11.1 ps | +11.3 ps | +11.1 ps | +10 ps: met |
+| Power on the workload, TT | 64.24 mW | 64.30 mW | 70.51 mW | 70.57 mW |  |
 | Power in the SRAMs | 54.56 mW | 54.56 mW | 59.89 mW | 59.89 mW |  |
-| Power outside the SRAMs | 9.66 mW | 9.68 mW | 10.60 mW | 10.62 mW | 11.1 mW at 1.1 GHz: met |
-| Clock power | 3.81 mW | 3.80 mW | 4.19 mW | 4.17 mW | 4.38 mW at 1.1 GHz: met |
-| Workload energy | 1,823.6 nJ | 1,824.1 nJ | 1,823.1 nJ | 1,823.5 nJ |  |
-| Static IR drop, worst rail | 1.40% | 1.39% | 1.53% | 1.53% | 1.8%: met |
-| clk skew | 59.0 ps | 53.2 ps | 59.0 ps | 53.2 ps | 40 ps: missed |
-| Port skew | 33.8 ps | 27.7 ps | 33.8 ps | 27.7 ps | 50 ps at 1.0 GHz, 45.5 ps at 1.1 GHz (limits): met |
-| Placed cells | 51,240 | 52,251 | 51,240 | 52,251 | 56,300: met |
-| Wire length | 396,413 um | 393,973 um | 396,413 um | 393,973 um |  |
+| Power outside the SRAMs | 9.68 mW | 9.73 mW | 10.62 mW | 10.68 mW | 11.1 mW at 1.1 GHz: met |
+| Clock power | 3.80 mW | 3.86 mW | 4.17 mW | 4.24 mW | 4.38 mW at 1.1 GHz: met |
+| Workload energy | 1,824.1 nJ | 1,825.6 nJ | 1,823.5 nJ | 1,825.1 nJ |  |
+| Static IR drop, worst rail | 1.39% | 1.39% | 1.53% | 1.53% | 1.8%: met |
+| clk skew | 53.2 ps | 45.6 ps | 53.2 ps | 45.6 ps | 40 ps: missed |
+| Port skew | 27.7 ps | 24.7 ps | 27.7 ps | 24.7 ps | 50 ps at 1.0 GHz, 45.5 ps at 1.1 GHz (limits): met |
+| Placed cells | 52,251 | 51,507 | 52,251 | 51,507 | 56,300: met |
+| Wire length | 393,973 um | 399,570 um | 393,973 um | 399,570 um |  |
 
 ## Releases
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
+| 2.2 | f07cf90 (flow), b7147e2 (views and bench) | 32 | release 2.1 with `ITERATION_CYCLES` saturating, laid out anew (runs/r32_release22.rst) |
 | 2.1 | 4a244ef (flow), 0378bf7 (views), b61b59c (bench) | 29 | release 2.0 with `STEP_BUSY`, the `RECORDS` reset value and the ECO's margin gate mended, laid out anew (runs/r29_release21.rst) |
 | 2.0 | f56c0f3 (flow), 08cf0df (views) | 28 | 1.1 GHz grade with release 1.2's function, one layout signed off at both clocks (runs/r21_release20.rst) |
 | 1.2 | 415dc04, moved to bfdce6a | 19 | read-and-clear aliases as an ECO on release 1.1 (runs/r17_release12.rst) |
@@ -86,66 +79,50 @@ The figures below are sign-off's, at both clocks on the one database of run
 
 Each earlier release is rebuilt from its own commit with `make signoff`.
 Release 1.2's commit holds its ECO stages, scripts and patches and its
-configuration `konini_bpd_eco1`, which the main line no longer has. Release
-2.1 needed no ECO script or patch of its own.
+configuration `konini_bpd_eco1`, which the main line no longer has. Releases
+2.1 and 2.2 needed no ECO script or patch of their own.
 
 ## Targets and results
 
-Figures are the release 2.1 build's (run 29), from sign-off unless a bench
+Figures are the release 2.2 build's (run 32), from sign-off unless a bench
 run or a project script is named.
 
 | Target | Limit | Result at 1.0 GHz | Result at 1.1 GHz | Source |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 ns; grade 909 ps | setup +102.0 ps | setup +43.5 ps (design margin +20 ps) | sign-off |
-| Hold at FF | 0 (design margin +10 ps) | +11.3 ps | +11.3 ps | sign-off |
-| Scan shift (`shift` mode, 10 ns) | met | setup +819.4 ps at SS, hold +11.3 ps at FF; 17 chains shift in simulation | setup +728.4 ps | sign-off, own check |
+| Core clock at SS, 5% OCV | 1.0 ns; grade 909 ps | setup +115.5 ps | setup +32.6 ps (design margin +20 ps) | sign-off |
+| Hold at FF | 0 (design margin +10 ps) | +11.1 ps | +11.1 ps | sign-off |
+| Scan shift (`shift` mode, 10 ns) | met | setup +770.9 ps at SS, hold +11.1 ps at FF; 17 chains shift in simulation | setup +679.9 ps | sign-off, own check |
 | Step of 16 iterations | at most 4,300 cycles | 4,066 cycles | 4,066 cycles (3.70 us) | bench `test=workload`, at 0.909 ns by CI and the grade's power run |
 | Full-window iteration | at most 264 cycles | 254 (248 records), 262 (256 records) | same | bench `test=workload`, `test=limits` |
-| Placed cells | about 51,000; grade at most 56,300 | 52,251; 45,424 at synthesis | same | sign-off |
+| `ITERATION_CYCLES` under a long `wt_ready` low | saturates at 65,535 | 65,535, alias 65,535, then 0 | same RTL | bench `test=stepbusy,itercycles`, five-lane bench |
+| Placed cells | about 51,000; grade at most 56,300 | 51,507; 45,009 at synthesis | same | sign-off |
 | Outline and pins | 184.120 x 131.520 um, release 1.2's pins | 24,215.46 um2; PIN sections equal to release 1.2's | same | sign-off goal, own check |
 | M7 reservation | a third of the tracks | 960 of 2,877 tracks in two channels, no wire, strap or LEF shape in them | same | own check |
 | Layers | M1 to M7, M8 and M9 power | signals on M2 to M7, supply pins on M9 | same | sign-off |
-| SLVT share | at most 25% | 0.1% (31 cells) | same | own check |
+| SLVT share | at most 25% | 0.1% (29 cells) | same | own check |
 | Static IR drop | 2% per rail (design margin 1.8%) | 1.34% on VDD, 1.39% on VSS at 4 mW per SRAM | 1.47% on VDD, 1.53% on VSS at 4.4 mW per SRAM | sign-off, own IR maps |
-| Power on the workload | | 64.24 mW at TT, 54.56 mW in the SRAMs, 3.80 mW in the clock | 70.51 mW, 59.89 mW, 4.17 mW | sign-off |
-| `clk` tree at SS | skew aim 40 ps | 53.2 ps skew, 45.8 ps slowest slew at TT (limit 60) | same | sign-off |
-| Port skew | 5% of the period | 27.7 ps (limit 50 ps) | 27.7 ps (limit 45.5 ps) | sign-off |
+| Power on the workload | | 64.30 mW at TT, 54.56 mW in the SRAMs, 3.86 mW in the clock | 70.57 mW, 59.89 mW, 4.24 mW | sign-off |
+| `clk` tree at SS | skew aim 40 ps | 45.6 ps skew, 49.9 ps slowest slew at TT (limit 60) | same | sign-off |
+| Port skew | 5% of the period | 24.7 ps (limit 50 ps) | 24.7 ps (limit 45.5 ps) | sign-off |
 | Routing and DRC | no violation | 0 router markers, 0 DRC markers in the drawn windows | same | sign-off |
-| Coverage and mutants | 90%; 85% and 70% | 100% lines, 99.3% branches; 96.7% and 95% | | sign-off in CI |
+| Coverage and mutants | 90%; 85% and 70% | 100% lines, 99.3% branches; 96.7% and 95% | | sign-off |
 
 ## Closed and open
 
-Closed: release 2.1 signs off at 1.0 GHz and at 1.1 GHz from one database
-and one `make signoff`, in both modes and at every corner, inside release
-1.2's outline with its pins (PIN sections equal) and SRAM places. The three
-faults of doc/design_review.rst, section 6, are mended, each with a test
-that fails on release 2.0's sources: the bench's `stepbusy`, the five-lane
-bench's `records_reset` with a model test, and `scripts/check_eco_stage.sh`.
-The ECO of run 29 ended clean, and its final gate found no endpoint under
-+20 ps setup at SS or +10 ps hold at FF. Hold at FF is +11.3 ps by
-sign-off, which closes release 2.0's hold margin item: the global-route
-repair takes port paths to 41 ps, and the ECO judges hold at FF alone. Setup
-is +43.5 ps at 909 ps and +102.0 ps at 1.0 GHz. Power outside the SRAMs is
-10.62 mW and clock power 4.17 mW at TT at 1.1 GHz (aims 11.1 and 4.38 mW).
-Placed cells are 52,251 (at most 56,300), IR drop at most 1.53% (aim 1.8%),
-0 router and DRC markers. `signoff/pending` holds no row.
+Closed: release 2.2 signs off at 1.0 GHz and at 1.1 GHz from one database,
+in both modes and at every corner, inside release 1.2's outline with its pins
+(PIN sections equal) and SRAM places, and both configurations pass their
+release runs. `ITERATION_CYCLES` saturates at 65,535, with the bench test
+`itercycles` at four and five lanes and a model test, each failing on release
+2.1's sources. The ECO of run 32 ended clean, and its final gate found no
+endpoint under +20 ps setup at SS or +10 ps hold at FF. Power outside the
+SRAMs is 10.68 mW and clock power 4.24 mW at TT at 1.1 GHz (aims 11.1 and
+4.38 mW). Placed cells are 51,507 (at most 56,300), IR drop at most 1.53%
+(aim 1.8%), 0 router and DRC markers. `signoff/pending` holds no row.
 
-Open, and listed in doc/release_notes.rst, section 9.6:
-- `clk` skew is 53.2 ps by sign-off against the aim of 40 ps, missed in
-  four builds (runs 22, 27, 28 and 29).
-- `signoff run signoff/konini_bpd_1g1.toml --release` has not run to its
-  end on release 2.1; `make signoff` signed that configuration off.
-- `ITERATION_CYCLES` can read a wrapped length: the sequencer's 16-bit
-  count of an iteration's length does not saturate. Found by reading the
-  RTL for this release's count fault, and shown by a probe bench run kept
-  outside the repository: with `RECORDS = 1`, `ITERATIONS = 2`, a bank
-  conflict on the last group of an iteration and `wt_ready` low for 70,000
-  cycles, the iteration before the step's last one lasted 69,935 cycles,
-  since the wait for backpressure counts in it, and the register read
-  4,399 (69,935 modulo 65,536) where the interface specification has
-  counters saturate at 65,535. Without the
-  conflict the held iteration is never reported. No fix or bench test is
-  part of this release.
+Open, and listed in doc/release_notes.rst, section 10.5:
+- `clk` skew is 45.6 ps by sign-off against the aim of 40 ps, missed in
+  five builds (runs 22, 27, 28, 29 and 32).
 - The SRAM model is typical only, so paths through the SRAMs, their power
   and the IR drop are estimates; the SRAMs are black boxes in DRC and LVS;
   DRC covers sign-off's sample of windows; mutant survivors 20 and 99 have
@@ -165,7 +142,7 @@ Open, and listed in doc/release_notes.rst, section 9.6:
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configurations of both grades, the locked limits |
-| `views/` | release 2.1's LEF and Liberty (`func` and `shift`, SS and FF) for the top, written by `make views` |
+| `views/` | release 2.2's LEF and Liberty (`func` and `shift`, SS and FF) for the top, written by `make views` |
 | `views_eco1/` | release 1.2's LEF and Liberty; its LEF gives the pin places that the flow keeps |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
@@ -190,7 +167,7 @@ signoff/konini_bpd_1g1.toml --only lock,design,bench`, the bench's resets and
 workload tests once more at 0.909 ns with a refused test as the failure
 case, the ECO stage's verdict on a stand-in `openroad`
 (`scripts/check_eco_stage.sh`), the four-state Icarus run and the LANES = 5
-check (with its `records_reset` test) with their failure cases, the mutant proof `tests/cases/proofs/output_shift.sby`, the proof of
+check (with its `records_reset` and `itercycles` tests) with their failure cases, the mutant proof `tests/cases/proofs/output_shift.sby`, the proof of
 the port gates' reset copies and the reset synchronizer's equivalence with
 release 1.2's, each with its failing case, the flow through placement with
 its checks, the floorplan check and its failure case, and `signoff run
@@ -213,7 +190,7 @@ signoff/konini_bpd_1g1.toml --record` and the project's own checks
 run on the final netlist, the Vt mix, the floorplan targets, the M7
 channels, the PIN sections against release 1.2's LEF, the mutant proofs and
 the reset copies' proof, and the IR drop maps of both grades, each with its
-failure case). Any part failing fails the target. The release 2.1 build took 69 minutes of flow stages (run 29), and each sign-off about 20 minutes.
+failure case). Any part failing fails the target. The release 2.2 build took 78 minutes of flow stages at 12 threads (run 32), 35 of them in detailed routing, and each sign-off 20 to 35 minutes.
 
     make record
 
