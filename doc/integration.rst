@@ -510,15 +510,15 @@ Liberty and LEF headers name ``build/flow/7_eco.odb``, since the base's view
 script writes the flow folder's name; the ECO's database is
 ``build/eco/7_eco.odb`` in the patched copy ``build/eco1``.
 
-13 Releases 2.0 and 2.1
-=======================
+13 Releases 2.0 to 2.2
+======================
 
 Release 2.0 is the same block at a second speed grade of 1.1 GHz, built as
 one database and signed off at 1.0 GHz and at 1.1 GHz. It keeps release
 1.2's outline, signal pins, M7 channels and register map, so either grade
-takes the same slot. Release 2.1 is laid out again with three faults
-mended, with the same clocks, budgets, outline and pins. Its port figures
-are those of section 13.3.
+takes the same slot. Releases 2.1 and 2.2 are laid out again with faults
+mended, with the same clocks, budgets, outline and pins. Release 2.2's port
+figures are those of section 13.3.
 
 13.1 Clocks and port budgets
 ----------------------------
