@@ -169,5 +169,8 @@ Not run or not met
   saturation.
 - The value 65,535 that ``itercycles`` expects is not taken from the model,
   which gives the beats only.
-- CI on the final commit: see the README's test section for the run that was
-  made.
+
+``.ci/run`` with an empty ``HOME`` passed 18 of 18 steps in a clean clone of
+``64b87dc`` in 50 minutes, beside the 1.1 GHz release run and the own checks for its first
+half. Its ``lanes5`` step printed ``LANES5 PASS test itercycles at LANES = 5``.
+The commits after it change only documents and ``runs/``.
