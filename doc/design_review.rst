@@ -448,8 +448,9 @@ record is ``runs/r29_release21.rst``.
        under +20 ps setup at SS or +10 ps hold at FF, in both modes
        (``flow/eco_check.tcl``). The hold endpoints of each round come from
        the same one-corner timing at FF.
-     - ``scripts/check_eco_stage.sh`` in CI, four cases on a stand-in
-       ``openroad``, and the ECO log of run 29.
+     - The ECO stage's own final gate (``flow/eco_check.tcl`` and the end
+       of ``flow/eco_rounds.sh``) and the ECO logs of runs 29 and 32
+       (``runs/r29/eco_stage.txt``, ``runs/r32/eco_stage.txt``).
 
 7 Release 2.2 plan
 ==================

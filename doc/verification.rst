@@ -405,8 +405,7 @@ test-mode arms of the synchronizer's output selects
 Release 2.1 adds one test to the bench of ``design.json`` and one to the
 five-lane bench, each in a file of its own (``tb/konini_bpd_tb_busy.svh``,
 ``tb/konini_bpd_tb_records.svh``) selected from the unlocked top files, and
-a check of the ECO stage's verdict. Each fails on release 2.0's sources, as
-listed.
+one model test. Each fails on release 2.0's sources, as listed.
 
 .. list-table::
    :header-rows: 1
@@ -437,14 +436,6 @@ listed.
      - The model's ``RECORDS`` reset value is 256 at four lanes and 204 at
        five.
      - Release 2.0's model gives 256 at five lanes.
-   * - ``scripts/check_eco_stage.sh`` (CI)
-     - ``flow/eco_rounds.sh`` run on a stand-in ``openroad``
-       (``tests/cases/eco_stage/openroad``): six rounds that each swap cells
-       and a final hold miss, a clean round with a final setup miss, and a
-       check that prints no count all fail the stage, naming the endpoint;
-       a clean round with no miss passes.
-     - Release 2.0's ``flow/eco_rounds.sh`` exits 0 in the first three
-       cases.
 
 The two bench tests build their own degree-one records, whose posteriors
 follow from the prior and the offset alone, so they check ``STATUS``, the

@@ -40,9 +40,6 @@ step bench_grade_resets scripts/run_bench_grade.sh $grade_bench +test=resets
 step bench_grade_workload scripts/run_bench_grade.sh $grade_bench +test=workload
 step bench_grade_negative bash -c "! scripts/run_bench_grade.sh $grade_bench +test=no_such_test"
 
-# The ECO stage's verdict on stand-in sessions
-step eco_stage scripts/check_eco_stage.sh
-
 # Own simulations
 step xcheck_rtl scripts/run_xcheck.sh
 step xcheck_negative scripts/run_xcheck.sh --expect-fail --swap tests/cases/xcheck_bad

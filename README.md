@@ -165,8 +165,7 @@ It runs the model tests, `signoff run signoff/konini_bpd.toml --only
 lock,design,bench,coverage,mutants` and `signoff run
 signoff/konini_bpd_1g1.toml --only lock,design,bench`, the bench's resets and
 workload tests once more at 0.909 ns with a refused test as the failure
-case, the ECO stage's verdict on a stand-in `openroad`
-(`scripts/check_eco_stage.sh`), the four-state Icarus run and the LANES = 5
+case, the four-state Icarus run and the LANES = 5
 check (with its `records_reset` and `itercycles` tests) with their failure cases, the mutant proof `tests/cases/proofs/output_shift.sby`, the proof of
 the port gates' reset copies and the reset synchronizer's equivalence with
 release 1.2's, each with its failing case, the flow through placement with
