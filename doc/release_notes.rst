@@ -851,22 +851,17 @@ iteration longer than that modulo 65,536. The outline, the signal and supply
 pins, the SRAM places and the M7 channels are release 1.2's. Both grades are
 signed off from one database.
 
-Release 2.2 is run 32 (``runs/r32_release22.rst``). Its flow ran in a clean
-clone of ``f07cf90`` with ``build/`` linked to an empty folder and 12
-threads. The views were committed (``b7147e2``, with the bench test).
-``make signoff`` ran in the same clone at ``b7147e2`` from the stage stamps.
-Synthesis ran again because ``design.json`` changed, and gave the same
-netlist, so no other stage ran. Each configuration's release run ran at the
-commit that holds its figures in ``runs/signoff.csv`` (``94e4395`` and
-``64b87dc``), with an ``--out`` folder of its own. The verdict lines were::
+Release 2.2 is run 32 (``runs/r32_release22.rst``), laid out from commit
+``f07cf90``, with its views and bench test at ``b7147e2``. Its sign-off
+verdict lines are::
 
    SIGNOFF PASS konini_bpd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
    SIGNOFF PASS konini_bpd_1g1: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
    SIGNOFF PASS konini_bpd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
    SIGNOFF PASS konini_bpd_1g1: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-All 21 own checks passed (``scripts/final_checks.sh``), each with its
-failure case, and ``make signoff`` ended with ``signoff exit 0, 1.1 GHz grade exit 0, own checks exit 0``.
+All 21 own checks of ``make signoff`` pass (``scripts/final_checks.sh``),
+each with its failure case.
 
 10.2 What changed
 -----------------

@@ -22,13 +22,8 @@ at 1.1 GHz (909 ps), against the limits of doc/specification.rst, sections 9
 and 13. The outline, pins, SRAM places and M7 channels are release 1.2's, so
 either grade takes the same slot.
 
-Release 2.2 is run 32 (runs/r32_release22.rst), laid out from synthesis in a
-clean clone of f07cf90 with `build/` linked to an empty folder under
-`/var/cache` and 12 threads. `make signoff` ran in that clone at b7147e2,
-which adds the bench test and the views, from the stage stamps, and each
-configuration's `signoff run --release` ran at the commit that holds its
-figures in `runs/signoff.csv` (94e4395 and 64b87dc), each with an `--out`
-folder of its own. The verdicts were:
+Release 2.2 is run 32 (runs/r32_release22.rst), laid out from commit
+f07cf90, with its views and bench test at b7147e2. Its sign-off verdicts are:
 
     SIGNOFF PASS konini_bpd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
     SIGNOFF PASS konini_bpd_1g1: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
