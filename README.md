@@ -165,9 +165,8 @@ check (with its `records_reset` and `itercycles` tests) with their failure cases
 the port gates' reset copies and the reset synchronizer's equivalence with
 release 1.2's, each with its failing case, the flow through placement with
 its checks, the floorplan check and its failure case, and `signoff run
---early` of both configurations on the placed database. It took 50
-minutes on this machine at 64b87dc with an empty `HOME`, beside a release run and own checks
-for its first half (about 21 minutes alone on release 2.0).
+--early` of both configurations on the placed database. It takes about 47
+minutes on this machine with an empty `HOME` (17 steps at e72a8a9).
 
 ## Full build and sign-off
 
